@@ -9,6 +9,10 @@ EQUIVALENCE := eqcheck
 # it cannot run is only a warning there (SDC-002), so the log is searched for it.
 synthesize = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 && ! grep 'SDC-002' $(1)
 
+# Stages source hooks from this folder for what only the router's own commands give
+export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
 # One layout stage: $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
