@@ -38,7 +38,7 @@ CLOCK_GATE_CELL := sg13g2_slgcp_1
 
 # Layout stages in order; each reads the database of the one before
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
-FLOW_SHARED := flow/settings.tcl flow/common.tcl tools/tools.mk
+FLOW_SHARED := flow/settings.tcl flow/common.tcl tools/tools.mk $(LAYOUT_HOOK_FILES)
 
 export DESIGN THREADS SDC_FILE PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS SYNTH_NETLIST
 export BUILD_DIR := $(BUILD)

@@ -47,6 +47,33 @@ proc save_stage {} {
   write_verilog [file join $::stage_dir $::design.v]
 }
 
+# Nets that the clock tree stage put under the trunk rule
+proc trunk_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::clock_trunk_rule} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Tool hooks
+# A hook gives the installed tools what their own commands can add to a stage. A stage without
+# its hook says so and goes on, and the checks after layout judge the result.
+proc layout_hook {name} {
+  set file ""
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  }
+  if {$file eq "" || ![file exists $file]} {
+    puts "No hook $name for this stage"
+    return
+  }
+  uplevel #0 [list source $file]
+}
+
 # Macro instances by wrapper name, found by master class and name pattern
 proc find_macros {} {
   set found [dict create]

@@ -50,6 +50,23 @@ source [file join $::env(KIT_DIR) clock_ndr.tcl]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -apply_ndr none
 
+# Root buffers at the clock ports
+# The tree builder puts each root buffer where its fan-out balances, over 100 um from the port,
+# and the port net then runs tapered along the die edge. Moving the root shifts every sink of its
+# clock alike, so skew stays as built.
+set core [$block getCoreArea]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    set height [[$root getMaster] getHeight]
+    $root setLocation [$core xMin] [expr {$pin_y - $height / 2}]
+    puts "Root buffer [$root getName] moved beside port $port"
+  }
+}
+
 # Trunk nets
 # A clock net is trunk when each of its loads is a buffer, an inverter or the clock pin of a
 # clock gate. Nets into registers, macros or any other pin are leaf nets.

@@ -156,7 +156,7 @@ foreach {wrapper row orient} $macro_plan {
 }
 
 # Rows stop at the macros; cut before the blockages go in, which would cut rows too
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width [expr {10.0 * $site_width}]
+cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo -row_min_width [expr {10.0 * $site_width}]
 
 # Keep-outs
 # Each macro keeps its halo as a soft blockage, so that repair may still put buffers there: the
@@ -222,15 +222,19 @@ proc place_edge_pins {edge names from to} {
   set count [llength $bits]
   set die [[ord::get_db_block] getDieArea]
   if {$edge eq "west"} {
-    set layer $::pin_layer_horizontal
+    set edge_layer $::pin_layer_horizontal
   } else {
-    set layer $::pin_layer_vertical
+    set edge_layer $::pin_layer_vertical
   }
   set step [expr {($to - $from) / $count}]
-  set size [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  lassign [dict get $::tracks $layer] x_offset x_pitch y_offset y_pitch
   set half_depth [expr {$::pin_depth / 2.0}]
   for {set index 0} {$index < $count} {incr index} {
+    set layer $edge_layer
+    if {[lindex $bits $index] in $::clock_ports} {
+      set layer $::clock_pin_layer
+    }
+    set size [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    lassign [dict get $::tracks $layer] x_offset x_pitch y_offset y_pitch
     set along [expr {$from + ($index + 0.5) * $step}]
     switch $edge {
       north {

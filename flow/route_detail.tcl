@@ -39,6 +39,10 @@ read_timing
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
+# Trunk nets into clock gates count as leaf nets for the layer range above, so the hook holds
+# every trunk net to the trunk layers by name.
+layout_hook route_layers
+
 # Route
 proc route_in_detail {} {
   detailed_route -output_drc [file join $::report_dir route_drc.rpt] \

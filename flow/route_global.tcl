@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_timing
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+
+# Trunk nets into clock gates count as leaf nets for the layer range above, so the hook holds
+# every trunk net to the trunk layers by name.
+layout_hook route_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

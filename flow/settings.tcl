@@ -41,10 +41,18 @@ set pin_channel 100.0
 set side_gap 50.0
 set data_channel 120.0
 
+# Rows stop this far from every macro, so that no rail, tap or filler meets its well and Metal1
+# edge (M1.b, NW.b1 and NBL markers and Metal1 shorts in LVS with rows cut flush).
+set row_cut_halo 4.0
+
 # Pins, in bus order along each edge (west runs south to north, the others west to east)
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set pin_depth 1.0
+
+# Clock ports enter on the lower trunk layer of the west edge, so that the trunk starts at the pin
+set clock_ports {pix_clk hclk}
+set clock_pin_layer Metal5
 set pins_north {rd_valid rd_capture rd_sol rd_eol rd_sof rd_eof rd_data}
 set pins_south {px_valid px_sol px_eol px_sof px_eof px_data}
 set pins_west {
