@@ -195,6 +195,30 @@ scan_shift:
 	grep -E '^(shift|chain|BENCH)' $$log || tail -n 20 $$log; \
 	[[ $$status -eq 0 ]] && tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log
 
+# Short four-state runs of the bench on a netlist, which start every cell from X
+# The bench fails any run in which a merged-output or AHB response control is unknown once the
+# first resets have acted. The resets of both domains alone are in these runs.
+FOUR_STATE_RUNS := reset_pix reset_fabric ahb
+FOUR_STATE_DIR ?= build/four_state
+
+.PHONY: four_state
+four_state: NETLIST = $(BUILD)/final/$(DESIGN).v
+four_state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@ls $(NETLIST) > /dev/null
+	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(NETLIST) $(BENCH_FILES) > $(FOUR_STATE_DIR)/files.f
+	@failed=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+	  log=$(FOUR_STATE_DIR)/$$run.log; \
+	  $(call simulate_netlist,$(FOUR_STATE_DIR)/files.f,hdr_merge_tb,1) +test=$$run +period_ns=8.70 > $$log 2>&1 || true; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    grep -m 3 -E 'unknown|FAIL|Error' $$log; echo "FAIL  $$run ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[[ $$failed -eq 0 ]]
+
 # Idle and full-load power of the routed netlist at the typical corner
 # Each run is simulated twice: the first gives its window in the bench's figures, and the second
 # dumps the activity over exactly that window. Idle is the blanking run once the solver has
@@ -306,6 +330,7 @@ trunk_layers:
 signoff: gds
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(FINAL)/$(DESIGN).v
+	$(MAKE) --no-print-directory four_state NETLIST=$(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory power NETLIST=$(FINAL)/$(DESIGN).v SPEF=$(FINAL)/$(DESIGN).spef
 	$(MAKE) --no-print-directory trunk_layers DEF=$(FINAL)/$(DESIGN).def
 
