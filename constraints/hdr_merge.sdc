@@ -71,7 +71,11 @@ if {[string match *_aged $corner]} {
 }
 
 # Drive, load and transition
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view for the parent is written without the driving cell, because the parent's own
+# drivers come in front of the view and would otherwise count twice.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_transition 0.8 [current_design]
 set_max_transition -clock_path 0.4 [all_clocks]

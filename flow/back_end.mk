@@ -56,3 +56,26 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
 final_picture: $(FINAL)/$(DESIGN).png
+
+# Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
+# order and the power reports. Every timing view is written in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m40C_aged
+
+# $(call write_view,VIEW,CORNER)
+write_view = STAGE=views VIEW=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/views.tcl,$(VIEWS)/$(1)_$(2).log)
+
+.PHONY: views
+views: private override THREADS := $(BACK_END_THREADS)
+views: gds
+	@mkdir -p $(VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,liberty,$(corner)) &&) true
+	$(call write_view,abstract,typ_1p20V_25C)
+	$(call write_view,shift,typ_1p20V_25C)
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef $(VIEWS)/
+	python3 scripts/pin_order.py --def $(FINAL)/$(DESIGN).def --design $(DESIGN) --output $(VIEWS)/$(DESIGN).pins
+	$(MAKE) --no-print-directory power NETLIST=$(FINAL)/$(DESIGN).v SPEF=$(FINAL)/$(DESIGN).spef
+	cp $(POWER_DIR)/idle.rpt $(VIEWS)/$(DESIGN)_power_idle.rpt
+	cp $(POWER_DIR)/full.rpt $(VIEWS)/$(DESIGN)_power_full.rpt
+	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
+	  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).pins
