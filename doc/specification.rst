@@ -275,6 +275,11 @@ Size
 
 ``FIT_LANES`` is the parameter that moves size most, and the plan was to set it to the value that comes nearest 33,000 placed cells. The first full synthesis, with two fit lanes, counted 85,120 cells (8,668 registers, 1.138 mm2 of standard cells), far above the plan. One fit lane costs about 6,700 cells, because it holds four products and two band tests, and IHP SG13G2 has no full-adder cell to build them from. Each merge lane needs eight multiplications (two gains, two ramps, two thresholds and the blend), about 10,600 cells as first written. ``FIT_LANES`` is therefore 1, the value nearest the plan, and a quarter of each zone's pixels are fitted. Single-stage multipliers, where a stage has room, then took the lanes down further. With one fit lane and the clock gates that idle power needs, the block synthesizes to 65,125 cells (6,237 registers, 0.858 mm2 of standard cells) and ends routed as 75,748 cells, still above the plan's size. The figures of each run are kept in the run records.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ff9daca, the last one to change ``rtl/``. The outline is fixed with it at a die of 2742.72 x 1375.92 um and a core of 2722.56 x 1353.24 um, which the measured area of that netlist gives at 52.92% utilization at the start of placement. The flow takes the outline from its settings from now on, and the floorplan check fails on any other. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is made as an ECO on the frozen design's database, with its own sign-off configuration.
+
 Floorplan and clocking
 ----------------------
 

@@ -59,6 +59,23 @@ set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 
+# Frozen outline
+# The die stays as the area gave it at RTL freeze, and the utilization follows later netlists.
+if {[llength $frozen_outline] == 2} {
+  lassign $frozen_outline frozen_width frozen_height
+  set sites [expr {int(round(($frozen_width - 2.0 * $margin_x) / $site_width))}]
+  set rows [expr {int(round(($frozen_height - 2.0 * $margin_y) / $row_height))}]
+  set core_width [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+  puts [format "Measured area gives %.2f x %.2f um; outline frozen at %.2f x %.2f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+  set die_width [expr {$core_width + 2.0 * $margin_x}]
+  set die_height [expr {$core_height + 2.0 * $margin_y}]
+  if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+    error "frozen outline $frozen_outline is off the site and row grid"
+  }
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

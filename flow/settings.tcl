@@ -9,6 +9,9 @@ set outline_aspect 2.0
 set core_margin 10.0
 set site CoreSite
 set plan_min_core {2240 1180}
+
+# Outline fixed at RTL freeze, as the measured area gave it at 53%
+set frozen_outline {2742.72 1375.92}
 set signal_layers {Metal1 Metal5}
 
 # Tracks on the cells' own grid, which the kit's defaults miss

@@ -207,6 +207,10 @@ def check_floorplan(checks, start, placed, masters, settings):
     print(f"outline {die_width:.2f} x {die_height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     checks.expect(abs(die_width / die_height - aspect) <= ASPECT_TOLERANCE * aspect,
                   f"outline {die_width:.2f} x {die_height:.2f} is not {aspect}:1")
+    if settings.get("frozen_outline"):
+        frozen = [float(value) for value in words(settings["frozen_outline"])]
+        checks.expect(abs(die_width - frozen[0]) < 0.005 and abs(die_height - frozen[1]) < 0.005,
+                      f"outline {die_width:.2f} x {die_height:.2f} is not the frozen {frozen[0]:.2f} x {frozen[1]:.2f}")
 
     # Macros: row, orientation, halos and channels
     plan = words(settings["macro_plan"])
