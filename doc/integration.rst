@@ -6,7 +6,7 @@ These notes are for the team that places ``hdr_merge`` on the logic die. The beh
 Placement on the die
 --------------------
 
-The block is a 2:1 rectangle that sits under the column readout. The readout bus (``rd_*``) enters on the north edge, the merged output (``px_*``) leaves on the south edge toward the output formatter, and the AHB-Lite port, both clocks, both resets and the test ports enter on the west. Pins are on Metal4 on the north and south edges and on Metal3 on the west edge, spread in bus order. Signals use Metal1 to Metal5 inside the block, and TopMetal1 and TopMetal2 carry the power grid, with the block's supply pins on TopMetal2. The top level should route over the block on TopMetal1 and TopMetal2 only where it leaves the grid's straps free.
+The block is a 2:1 rectangle that sits under the column readout. The readout bus (``rd_*``) enters on the north edge, the merged output (``px_*``) leaves on the south edge toward the output formatter, and the AHB-Lite port, both clocks, both resets and the test ports enter on the west. Pins are on Metal4 on the north and south edges and on Metal3 on the west edge, spread in bus order, except ``pix_clk`` and ``hclk``, which enter on Metal5 so that the clock trunk starts at the pin. Signals use Metal1 to Metal5 inside the block, and TopMetal1 and TopMetal2 carry the power grid, with the block's supply pins on TopMetal2. The top level should route over the block on TopMetal1 and TopMetal2 only where it leaves the grid's straps free.
 
 Clocks and resets
 -----------------
@@ -43,3 +43,30 @@ Scan
 ----
 
 Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` both high. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. The SRAMs are outside the chains and stay still during shift.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/hdr_merge/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``hdr_merge.gds``
+     - layout, with the cell and SRAM layouts merged in
+   * - ``hdr_merge.lef``
+     - abstract with pins, antenna figures and obstructions
+   * - ``hdr_merge_CORNER.lib``
+     - timing view in the func mode for each of the five corners, the aged ones with the end-of-life derate
+   * - ``hdr_merge.v``, ``hdr_merge.spef``
+     - routed netlist and its parasitics from the router's extraction
+   * - ``hdr_merge_func.sdc``, ``hdr_merge_shift.sdc``
+     - constraints of each mode as the timer holds them after the clock tree
+   * - ``hdr_merge.pins``
+     - pin order, edge by edge (``#N``, ``#S``, ``#W``), with each pin's layer and location
+   * - ``hdr_merge_power_idle.rpt``, ``hdr_merge_power_full.rpt``
+     - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
+
+Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. Port budgets in the views count from the mean clock arrival at the registers, as above.
