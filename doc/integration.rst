@@ -59,7 +59,7 @@ Hand-off views
    * - ``hdr_merge.lef``
      - abstract with pins, antenna figures and obstructions
    * - ``hdr_merge_CORNER.lib``
-     - timing view in the func mode for each of the five corners, the aged ones with the end-of-life derate
+     - timing view in the func mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - ``hdr_merge.v``, ``hdr_merge.spef``
      - routed netlist and its parasitics from the router's extraction
    * - ``hdr_merge_func.sdc``, ``hdr_merge_shift.sdc``
@@ -69,4 +69,4 @@ Hand-off views
    * - ``hdr_merge_power_idle.rpt``, ``hdr_merge_power_full.rpt``
      - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
 
-Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. Port budgets in the views count from the mean clock arrival at the registers, as above.
+Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. A timing view carries no derate: views written with the aged derate loaded had the same tables as the fresh ones. The top level therefore times the aged corners on the slow and fast views under its own OCV and aged derate (late cell delay 1.113, early 0.95), as it does for every other cell. Port budgets in the views count from the mean clock arrival at the registers, as above.

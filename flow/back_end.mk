@@ -60,7 +60,9 @@ final_picture: $(FINAL)/$(DESIGN).png
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
 # order and the power reports. Every timing view is written in a session of its own.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow_1p08V_125C slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m40C_aged
+# The timing model carries no derate (views written with the aged derate came out equal to the
+# fresh ones), so the aged corners are the slow and fast views under the parent's own derate.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # $(call write_view,VIEW,CORNER)
 write_view = STAGE=views VIEW=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/views.tcl,$(VIEWS)/$(1)_$(2).log)

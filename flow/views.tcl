@@ -12,9 +12,8 @@ read_db [file join $final_dir $design.odb]
 # Libraries of one corner
 # The kit ships SRAM fast views only at -55 C, and they serve the fast corners.
 set corner $::env(VIEW_CORNER)
-set lib_corner [regsub {_aged$} $corner {}]
-set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $lib_corner]
-read_liberty [file join $::env(KIT_DIR) lib sg13g2_stdcell_$lib_corner.lib]
+set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+read_liberty [file join $::env(KIT_DIR) lib sg13g2_stdcell_$corner.lib]
 foreach lef $::env(MACRO_LEFS) {
   read_liberty [file join $::env(KIT_DIR) lib [file rootname [file tail $lef]]_$macro_corner.lib]
 }
