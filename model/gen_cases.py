@@ -292,6 +292,15 @@ def drive_frame(script, frame, eof=True, read_gap=0, row_gap=0, events=None, pau
             script.idle(row_gap)
 
 
+def drive_dense_frame(script, frame):
+    """Rows of one-beat HG, LG and OV reads, each OV beat the least allowed 6 cycles after the one before."""
+    for row in range(frame.rows):
+        script.beat(HG, frame.samples(row, 0, HG), sol=True, eol=True, sof=row == 0)
+        script.beat(LG, frame.samples(row, 0, LG), sol=True, eol=True)
+        script.idle(4 if row == 0 else 3)
+        script.beat(OV, frame.samples(row, 0, OV), sol=True, eol=True, eof=row == frame.rows - 1)
+
+
 def black_settings(black):
     return {black_address(capture, channel): black[capture][channel] for capture in range(3) for channel in range(4)}
 
@@ -690,10 +699,11 @@ def case_solver():
     script.update(clear_sticky=True)
     script.check(STICKY, FRAME_NOT_FITTED, expect=0)
 
-    # Blanking too short for the solver
+    # Blanking too short for the solver, and a frame of one-beat reads whose fetches keep the
+    # active table busy, so that the solver has to wait for its previous entries
     drive_frame(script, frame())
     script.idle(300)
-    drive_frame(script, frame())
+    drive_dense_frame(script, scene_frame(sensor, 48, 1, geometry, Texture(rng, 60, 250000)))
     settle(script)
     script.check(STICKY, FRAME_NOT_FITTED, expect=FRAME_NOT_FITTED)
     script.check(STATUS, STATUS_READY | STATUS_BUSY, expect=STATUS_READY)
