@@ -3,3 +3,4 @@ trial-1,2026-12-20,8d479d6 with FIT_LANES=2,place_detail,2,85120,95393,54.56,295
 trial-2,2026-12-20,1e9fff1,place_detail,1,65752,73676,54.45,2745.60x1375.92,0.667,0.000,,,,slow_1p08V_125C_aged; placed wires; ideal clocks
 route-1,2026-12-20,75ee9a7,final (routed; decks not run),1,65744,76136,55.26,2745.60x1375.92,0.572,0.000,0.085,0,0 (router check),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 route-2,2026-12-20,ff9daca,final (routed; decks not run),1,65125,75748,55.29,2742.72x1375.92,0.695,0.000,0.073,0,0 (router check),sign-off: 5 corners x 2 modes; extracted; propagated clocks
+route-3,2026-12-20,71e8a2f,final (routed; whole sign-off with decks),1,65125,76233,55.35,2742.72x1375.92,0.706,0.000,0.054,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks

@@ -2,34 +2,40 @@
 
 `hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 115 MHz pixel clock. Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, route-2](runs/hdr_merge_routed.png)
+![Routed layout, route-3](runs/hdr_merge_routed.png)
 
-The picture is the routed layout of run route-2 (commit ff9daca): the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners.
+The picture is the routed layout of run route-3 (commit 71e8a2f): the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/runs.csv). Sign-off figures are those of route-2 (commit ff9daca), whose whole sign-off run left out only the DRC and LVS decks; `runs/signoff.csv` holds them as sign-off recorded them.
+Figures come from run route-3, the whole sign-off run of commit 71e8a2f with the DRC and LVS decks, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. The record [runs/2026-12-20-route-3.rst](runs/2026-12-20-route-3.rst) gives setup and hold for each mode and corner.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.695 ns (func, `slow_1p08V_125C_aged`) | route-2 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.073 ns (shift, `fast_1p32V_m40C_aged`) | route-2 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check) | route-2 |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | route-2 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | route-2 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | 8,725 cycles | route-2 bench |
-| static IR drop | 3% per rail | 0.07% | route-2 |
-| idle standard-cell power | at most 15% of full load | 12.7% (2.47 against 19.52 mW, typical) | route-2, `make power` |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | rule on all 268 trunk nets; 84 nets with 1,598 um below Metal4 (fails) | route-2, `make trunk_layers` |
-| size | about 33,000 cells (ceiling 66,000) | 65,125 synthesized, 75,748 placed | route-2 |
-| starting utilization | 53% | 52.92% | route-2 |
-| DRC and LVS | no error, no waiver | not run on this GDS | |
+| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.706 ns (func, `slow_1p08V_125C_aged`), TNS 0 | route-3 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.054 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | route-3 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 110 ps | route-3 |
+| clock insertion delay and skew | | 1.91 ns and 0.154 ns (`slow_1p08V_125C_aged`) | route-3 |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | route-3 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | route-3 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | 8,725 cycles | route-3 bench |
+| static IR drop | 3% per rail | 0.09% | route-3 |
+| idle standard-cell power | at most 15% of full load | 12.2% (2.36 against 19.37 mW, typical) | route-3, `make power` |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 264 trunk nets, 0 um below Metal4 outside pin access | route-3, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | route-3 |
+| size | about 33,000 cells (ceiling 66,000) | 65,125 synthesized, 76,233 placed (missed) | route-3 |
+| starting utilization | 53% | 52.92% | route-3 |
+| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um | frozen at ff9daca |
 
 ## Status
 
-Closed: the specification, the reference model, the whole RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, and the flow from synthesis to GDS on the planned floorplan. The whole sign-off run of route-2 passed every check it ran, 27 in all, with the DRC and LVS decks left out, and idle power is within its limit. CI proves the stitched netlist equal to the RTL, runs the scan shift simulation and the early sign-off on the placed DEF.
+RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um (the specification's RTL freeze section says what a later RTL change needs).
 
-Open, and listed in [signoff/pending](signoff/pending): DRC and LVS on the GDS (a decks run on an earlier build of the same flow found Metal1 spacing markers and well and buried-layer spacing markers along the SRAM edges, and four Metal1 touches at SRAM edges in LVS); the trunk-layer check, which fails on clock nets into clock gates; the size, which is more than twice the plan (the specification's Size section gives the reason); the four-state check of the final netlist; and the hand-off views (`make views`), which are not written yet. RTL freeze is not declared yet. The design is not signed off.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, and the flow from synthesis to GDS on the planned floorplan, with the clock trunk on Metal4 and Metal5. The whole sign-off run of route-3 passed every check, DRC and LVS included. Its only failures were the two pending rows for DRC and LVS, which nothing failed under, and they have been removed since. The project's own scripts pass on the final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check and the idle power measurement. `make views` writes the hand-off views. CI runs coverage (99.5% of lines, 99.1% of branches on commit a7d600a) and the mutant check.
+
+Open, and listed in [signoff/pending](signoff/pending): the size, which is more than twice the plan (the specification's Size section gives the reason), and register-level clock gating, which synthesis of the whole design hardly infers, so that the RTL carries explicit gates. The design is not signed off, because no `make signoff` run from a clean checkout of the current commit has given SIGNOFF PASS yet.
+
+The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels.
 
 ## Building and testing
 
@@ -37,9 +43,9 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through scan stitching, the floorplan check, the scan shift simulation, equivalence of the stitched netlist with the RTL and the early sign-off, and ends with a count of passed and failed steps. It takes about 12 minutes on 15 cores.
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through scan stitching, the floorplan check, the scan shift simulation, equivalence of the stitched netlist with the RTL and the early sign-off, and ends with a count of passed and failed steps. It takes about 9 minutes on 15 cores.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the whole sign-off and the project's own scripts on the final netlist), `make power`, `make trunk_layers`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
@@ -54,7 +60,7 @@ The project needs the sign-off command `signoff` (its checks are the project's s
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and its run list |
 | `constraints/` | timing constraints for the functional and scan-shift modes |
-| `scripts/` | kit grading, floorplan check |
+| `scripts/` | kit grading, floorplan, trunk-layer and scan checks, power, GDS merge, pin order |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
