@@ -4,3 +4,4 @@ trial-2,2026-12-20,1e9fff1,place_detail,1,65752,73676,54.45,2745.60x1375.92,0.66
 route-1,2026-12-20,75ee9a7,final (routed; decks not run),1,65744,76136,55.26,2745.60x1375.92,0.572,0.000,0.085,0,0 (router check),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 route-2,2026-12-20,ff9daca,final (routed; decks not run),1,65125,75748,55.29,2742.72x1375.92,0.695,0.000,0.073,0,0 (router check),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 route-3,2026-12-20,71e8a2f,final (routed; whole sign-off with decks),1,65125,76233,55.35,2742.72x1375.92,0.706,0.000,0.054,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
+signoff-1,2026-12-21,229814b,make signoff from a clean checkout (SIGNOFF PASS),1,65125,76233,55.35,2742.72x1375.92,0.706,0.000,0.054,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks

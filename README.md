@@ -8,7 +8,7 @@ The picture is the routed layout of run route-3 (commit 71e8a2f): the line buffe
 
 ## Targets and results
 
-Figures come from run route-3, the whole sign-off run of commit 71e8a2f with the DRC and LVS decks, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. The record [runs/2026-12-20-route-3.rst](runs/2026-12-20-route-3.rst) gives setup and hold for each mode and corner.
+Figures come from run route-3, the whole sign-off run of commit 71e8a2f with the DRC and LVS decks, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. Run signoff-1 (commit 229814b, from a clean checkout) gave the same figures. The record [runs/2026-12-20-route-3.rst](runs/2026-12-20-route-3.rst) gives setup and hold for each mode and corner.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 
 
 Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, and the flow from synthesis to GDS on the planned floorplan, with the clock trunk on Metal4 and Metal5. The whole sign-off run of route-3 passed every check, DRC and LVS included. Its only failures were the two pending rows for DRC and LVS, which nothing failed under, and they have been removed since. The project's own scripts pass on the final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check and the idle power measurement. `make views` writes the hand-off views. CI runs coverage (99.5% of lines, 99.1% of branches on commit a7d600a) and the mutant check.
 
-Open, and listed in [signoff/pending](signoff/pending): the size, which is more than twice the plan (the specification's Size section gives the reason), and register-level clock gating, which synthesis of the whole design hardly infers, so that the RTL carries explicit gates. The design is not signed off, because no `make signoff` run from a clean checkout of the current commit has given SIGNOFF PASS yet.
+`make signoff` from a clean checkout of commit 229814b (run signoff-1, [record](runs/2026-12-21-signoff-1.rst)) rebuilt the same layout and gave SIGNOFF PASS, and every one of the project's own scripts passed on its final netlist and layout. The design is signed off by that verdict, with two items of the project's own still open and listed in [signoff/pending](signoff/pending): the size, which is more than twice the plan (the specification's Size section gives the reason), and register-level clock gating, which synthesis of the whole design hardly infers, so that the RTL carries explicit gates. The kit's density rules were not checked, and no metal fill is drawn.
 
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels.
 
