@@ -84,6 +84,7 @@ $(SYNTH_NETLIST): export CLOCK_GATE_CELL := $(CLOCK_GATE_CELL)
 $(SYNTH_NETLIST): export RTL_FILES := $(RTL_FILES)
 $(SYNTH_NETLIST): export SDC_DIR := /opt/signoff
 $(SYNTH_NETLIST): export SIGNOFF_CORNER := slow_1p08V_125C_aged
+$(SYNTH_NETLIST): export SDC_SYNTHESIS := 1
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
 	$(call synthesize,$(BUILD)/synth/synth.log)
@@ -129,7 +130,7 @@ picture: $(BUILD)/picture/$(DESIGN).png
 check_floorplan: scan_stitch
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --start $(BUILD)/pdn/$(DESIGN).def --placed $(BUILD)/scan_stitch/$(DESIGN).def \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending signoff/pending
 
 # Equivalence of the stitched netlist and the RTL
 # Scan is held off, and the scan outputs, which the RTL ties low until the chains are stitched, are

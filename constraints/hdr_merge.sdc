@@ -20,6 +20,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner $::env(SIGNOFF_CORNER)
 }
 
+# Synthesis reads the func clocks like layout, with one exception left out (see the pixel reset)
+set synthesis [expr {[info exists ::env(SDC_SYNTHESIS)] && $::env(SDC_SYNTHESIS)}]
+
 set kit_dir build/kit
 if {[info exists ::env(KIT_DIR)]} {
   set kit_dir $::env(KIT_DIR)
@@ -138,8 +141,13 @@ if {$mode eq "shift"} {
 } else {
   # The zero delay only keeps the timer from listing the port as unconstrained. The bound decides.
   set_input_delay -clock pix_clk 0.0 [get_ports pix_rst_n]
-  # pix_rst_n asserts asynchronously into the reset synchronizer alone, so it is bounded, not budgeted
-  set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] $crossing_bound
+  # pix_rst_n asserts asynchronously into the reset synchronizer alone, so it is bounded, not budgeted.
+  # Synthesis leaves the bound out. Its timer carries an exception on this port through the clear pin of
+  # every register behind the reset, and each enable that such a register drives then stays a multiplexer
+  # instead of becoming a clock gate.
+  if {!$synthesis} {
+    set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] $crossing_bound
+  }
   if {$mode eq "func"} {
     # Reset assertion has no hold relation to pix_clk in functional mode
     set_false_path -hold -from [get_ports pix_rst_n]
