@@ -125,6 +125,25 @@ foreach net $trunk_nets {
 }
 puts "Clock nets: [llength $trunk_nets] trunk nets under $clock_trunk_rule, $leaf_count leaf nets"
 
+# Trunk drivers
+# The tree builder sizes its buffers before the rule widens the trunk wires, and a single-strength
+# buffer then drove a 330 um hclk trunk net at 0.45 ns, over the 0.4 ns clock slew limit. Buffers
+# that drive a trunk net are raised to the trunk buffer where they are weaker.
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set resized 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* $master]
+        && [string map {sg13g2_buf_ ""} $master] < [string map {sg13g2_buf_ ""} $clock_trunk_buffer]} {
+      $inst swapMaster $trunk_master
+      incr resized
+    }
+  }
+}
+puts "Trunk drivers raised to $clock_trunk_buffer: $resized"
+
 # Constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 read_timing

@@ -27,7 +27,7 @@ report_corners "Before repair"
 
 # Electrical limits
 unset_case_analysis [get_ports $constant_ports]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_timing
 
 # Setup, then hold

@@ -62,6 +62,9 @@ foreach corner $timing_corners {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
+unset_case_analysis [get_ports $constant_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_timing
 detailed_placement
 global_route -end_incremental
 route_in_detail

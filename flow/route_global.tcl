@@ -43,7 +43,7 @@ report_corners "Global route"
 # Repair on the routed wires
 global_route -start_incremental
 unset_case_analysis [get_ports $constant_ports]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_timing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -115,6 +115,7 @@ set clock_max_skew 0.30
 set clock_trunk_layers {Metal4 Metal5}
 set clock_trunk_rule clock_2w2s
 set clock_tree_masters {sg13g2_buf_* sg13g2_inv_*}
+set clock_trunk_buffer sg13g2_buf_4
 set pin_access_rows 1
 set macro_clearance 1.0
 
@@ -122,6 +123,10 @@ set macro_clearance 1.0
 # Extraction reads hold on SRAM inputs up to 0.12 ns lower than the global-route estimate at the
 # fast corner, so repairs keep 0.15 ns in hand.
 set setup_margin 0.0
+# Sign-off extracts 1.12 times the nominal wire capacitance at the slow corners, where the flow
+# reads nominal wires, so electrical repair keeps 10% of slew and capacitance in hand.
+set slew_margin 10
+set cap_margin 10
 set hold_margin 0.15
 
 # Ports that the constraints hold constant in layout. The timer gives the nets behind a constant no
