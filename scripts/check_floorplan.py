@@ -136,14 +136,35 @@ class Def:
                 heights[-1] + row_height)
 
 
-class Checks:
-    def __init__(self):
-        self.failures = []
-        self.passes = 0
+def read_pending(path):
+    """Rows of the pending list that belong to the project's own scripts (keys without a colon)."""
+    rows = {}
+    for line in path.read_text().splitlines():
+        key, _, reason = line.strip().partition(" ")
+        if key and not key.startswith("#") and ":" not in key:
+            rows[key] = reason.strip()
+    return rows
 
-    def expect(self, condition, text):
-        if condition:
+
+class Checks:
+    def __init__(self, pending):
+        self.failures = []
+        self.open = []
+        self.passes = 0
+        self.pending = pending
+
+    def expect(self, condition, text, key=None):
+        # A miss listed in the pending list is open, not failed; a listed item that passes fails,
+        # so that its row is removed.
+        listed = key is not None and key in self.pending
+        if condition and listed:
+            self.failures.append(f"{key} is listed as pending but passes: remove its row")
+            print(f"FAIL {self.failures[-1]}")
+        elif condition:
             self.passes += 1
+        elif listed:
+            self.open.append(text)
+            print(f"OPEN {text} (pending: {key})")
         else:
             self.failures.append(text)
             print(f"FAIL {text}")
@@ -199,7 +220,8 @@ def check_floorplan(checks, start, placed, masters, settings):
     target = float(settings["core_utilization"])
     print(f"utilization at the start of placement {utilization:.2f}% (target {target:.1f}%)")
     checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
+                  f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%",
+                  key="utilization")
 
     die_width = placed.die[2] - placed.die[0]
     die_height = placed.die[3] - placed.die[1]
@@ -478,6 +500,7 @@ def main():
     parser.add_argument("--start", required=True, type=Path, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, type=Path, help="DEF with stitched chains")
     parser.add_argument("--lef", required=True, nargs="+", type=Path)
+    parser.add_argument("--pending", required=True, type=Path, help="the pending list of sign-off")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -485,10 +508,10 @@ def main():
     start = Def(args.start)
     placed = Def(args.placed)
 
-    checks = Checks()
+    checks = Checks(read_pending(args.pending))
     check_floorplan(checks, start, placed, masters, settings)
     check_scan(checks, placed, masters, settings)
-    print(f"{checks.passes} passed, {len(checks.failures)} failed")
+    print(f"{checks.passes} passed, {len(checks.open)} open, {len(checks.failures)} failed")
     return 1 if checks.failures else 0
 
 
