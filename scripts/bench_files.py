@@ -19,4 +19,7 @@ lines.append(os.path.join(sram_views, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 lines.append(os.path.join(sram_views, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"))
 
 lines += design["bench"]["files"]
+
+# The root-gate check reaches inside the design, which sign-off's bench may not, so it joins only here
+lines.append("tb/root_gate_checker.sv")
 sys.stdout.write("\n".join(lines) + "\n")
