@@ -114,6 +114,8 @@ Ports
 
 While ``px_valid`` is low the four markers are low and ``px_data`` holds the last merged beat, or 0 after a pixel reset, so the output bus does not toggle between beats. Outside a read data phase ``hrdata`` carries no meaning either. No control output (``px_valid``, the markers, ``hreadyout``, ``hresp``) is ever unknown once both resets have been applied.
 
+``pix_rst_n`` may be asserted at any time. ``hresetn`` must stay low for at least two ``hclk`` cycles, so that two rising edges of a running ``hclk`` sample it low, and a one-cycle pulse is not a valid input.
+
 In the RTL the scan outputs are tied low. Scan is inserted after the floorplan and the chains are stitched by location.
 
 Registers
