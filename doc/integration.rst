@@ -8,10 +8,53 @@ Placement on the die
 
 The block is a 2:1 rectangle that sits under the column readout. The readout bus (``rd_*``) enters on the north edge, the merged output (``px_*``) leaves on the south edge toward the output formatter, and the AHB-Lite port, both clocks, both resets and the test ports enter on the west. Pins are on Metal4 on the north and south edges and on Metal3 on the west edge, spread in bus order, except ``pix_clk`` and ``hclk``, which enter on Metal5 so that the clock trunk starts at the pin. Signals use Metal1 to Metal5 inside the block, and TopMetal1 and TopMetal2 carry the power grid, with the block's supply pins on TopMetal2. The top level should route over the block on TopMetal1 and TopMetal2 only where it leaves the grid's straps free.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``pix_clk`` (8.70 ns) and ``hclk`` (20.0 ns) are asynchronous, and every path between them goes through a synchronizer or is held data released by a synchronized handshake. The block's SDC bounds these paths to the shorter period. ``pix_rst_n`` may be asserted at any time and is released inside the block through a two-flop synchronizer. ``hresetn`` must be synchronous to ``hclk``, as AMBA requires, with ``hclk`` running while it is low, and must stay low for at least two ``hclk`` cycles, because the block's AHB front end takes it as a synchronous reset and the delay chain of the configuration clear has no reset of its own.
+``pix_clk`` (8.70 ns) and ``hclk`` (20.0 ns) are asynchronous, and every path between them goes through a synchronizer or is held data released by a synchronized handshake. The block's SDC bounds these paths to the shorter period. Each clock enters on Metal5 at the west edge, runs east on a Metal4 and Metal5 trunk to the root clock gates, and has leaf trees below them. The table gives the mean clock arrival at the block's registers, which the port budgets count from, so the top level balances its own registers at the block's ports to these figures. Skew is the spread of arrivals at the registers that face the ports (readout and output registers on ``pix_clk``, the AHB front end on ``hclk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``pix_clk`` mean arrival
+     - ``pix_clk`` port skew
+     - ``hclk`` mean arrival
+     - ``hclk`` port skew
+   * - ``slow_1p08V_125C``
+     - 2.146 ns
+     - 0.075 ns
+     - 1.283 ns
+     - 0.194 ns
+   * - ``slow_1p08V_125C_aged``
+     - 2.207 ns
+     - 0.075 ns
+     - 1.320 ns
+     - 0.200 ns
+   * - ``typ_1p20V_25C``
+     - 1.360 ns
+     - 0.065 ns
+     - 0.815 ns
+     - 0.136 ns
+   * - ``fast_1p32V_m40C``
+     - 0.911 ns
+     - 0.064 ns
+     - 0.550 ns
+     - 0.103 ns
+   * - ``fast_1p32V_m40C_aged``
+     - 0.934 ns
+     - 0.064 ns
+     - 0.565 ns
+     - 0.106 ns
+
+Across all 6,237 registers the ``pix_clk`` tree has 0.246 ns of skew at ``slow_1p08V_125C_aged``, and its largest slew at a register clock pin is 133 ps at ``typ_1p20V_25C``. The figures come from sign-off's clock check of run closure-1.
+
+Resets
+------
+
+``pix_rst_n`` may be asserted at any time, with no relation to ``pix_clk``, and is released inside the block through a two-flop synchronizer. A pixel reset alone clears the pixel pipeline, the fitter, the solver and both table valid flags, takes the output idle at once and discards beats until the configuration has been reloaded from the registers and the next ``rd_sof`` arrives. The register interface keeps working through it, and an update that was in flight completes as the reload.
+
+``hresetn`` must be synchronous to ``hclk``, as AMBA requires, with ``hclk`` running while it is low, and must stay low for at least two ``hclk`` cycles, because the block's AHB front end takes it as a synchronous reset and the delay chain of the configuration clear has no reset of its own. A fabric reset alone returns the registers to their reset values two cycles after it begins, holds transfers with wait states for two cycles after it ends, and leaves the pixel side merging on the configuration it already holds.
 
 Port timing
 -----------
@@ -42,7 +85,56 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` both high. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. The SRAMs are outside the chains and stay still during shift.
+Every flop is a scan flop in one of eight chains, stitched by location after placement. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of run closure-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``pix_clk``
+     - 812
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``pix_clk``
+     - 812
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``pix_clk``
+     - 812
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``pix_clk``
+     - 812
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``pix_clk``
+     - 812
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``pix_clk``
+     - 812
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``pix_clk``
+     - 813
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``hclk``
+     - 552
 
 Hand-off views
 --------------
