@@ -122,8 +122,16 @@ $(BUILD)/picture/$(DESIGN).png: $(BUILD)/picture/inputs.sha256
 	QT_QPA_PLATFORM=offscreen STAGE=place_detail PICTURE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
 
+# Unit colours are highlight groups, which exist only with the GUI running (offscreen here)
+$(BUILD)/picture/units_inputs.sha256: $(BUILD)/place_detail/$(DESIGN).def flow/picture_units.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/picture/$(DESIGN)_units.png: $(BUILD)/picture/units_inputs.sha256
+	QT_QPA_PLATFORM=offscreen STAGE=place_detail PICTURE=$@ \
+	  openroad -gui -no_init -no_splash -exit flow/picture_units.tcl > $(BUILD)/picture/picture_units.log 2>&1
+
 place_detail: $(BUILD)/picture/$(DESIGN).png
-picture: $(BUILD)/picture/$(DESIGN).png
+picture: $(BUILD)/picture/$(DESIGN).png $(BUILD)/picture/$(DESIGN)_units.png
 
 # Floorplan and scan targets, held against the placed design
 check_floorplan: scan_stitch

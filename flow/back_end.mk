@@ -55,7 +55,11 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
 
-final_picture: $(FINAL)/$(DESIGN).png
+$(FINAL)/$(DESIGN)_units.png: $(FINAL)/$(DESIGN).def flow/picture_units.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE=$@ \
+	  openroad -gui -no_init -no_splash -exit flow/picture_units.tcl > $(FINAL)/picture_units.log 2>&1
+
+final_picture: $(FINAL)/$(DESIGN).png $(FINAL)/$(DESIGN)_units.png
 
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
 # order and the power reports. Every timing view is written in a session of its own.
