@@ -30,6 +30,60 @@ proc unit_of {name} {
   return {}
 }
 
+# Units of the standard cells
+# Synthesis renames the logic cells, so only registers keep their unit's prefix. Each round gives an
+# unnamed cell the unit that most of its named neighbours belong to, over signal nets of a few pins,
+# so that reset, scan enable and clock nets join nothing.
+set neighbour_pins 16
+set rounds 4
+array set unit_of_inst {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  # Names keep the escapes of the DEF before brackets (g_lane\[0\]), so these are dropped for matching
+  set unit [unit_of [string map {\\ {}} [$inst getName]]]
+  if {$unit ne {}} {
+    set unit_of_inst($inst) $unit
+  } elseif {![string match clk* [$inst getName]]} {
+    lappend unnamed $inst
+  }
+}
+for {set round 0} {$round < $rounds} {incr round} {
+  set joined {}
+  foreach inst $unnamed {
+    array unset votes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $neighbour_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [info exists unit_of_inst($neighbour)]} {
+          incr votes([lindex $unit_of_inst($neighbour) 0])
+        }
+      }
+    }
+    set best {}
+    set best_votes 0
+    foreach title [lsort [array names votes]] {
+      if {$votes($title) > $best_votes} {
+        set best $title
+        set best_votes $votes($title)
+      }
+    }
+    if {$best ne {}} {
+      lappend joined $inst [lsearch -inline -index 0 $units $best]
+    }
+  }
+  foreach {inst unit} $joined {
+    set unit_of_inst($inst) $unit
+  }
+  set unnamed [lmap inst $unnamed {expr {[info exists unit_of_inst($inst)] ? [continue] : $inst}}]
+}
+
 # Colour the standard cells
 foreach unit $units {
   set count([lindex $unit 0]) 0
@@ -39,13 +93,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore]} {
     continue
   }
-  # Names keep the escapes of the DEF before brackets (g_lane\[0\]), so these are dropped for matching
-  set unit [unit_of [string map {\\ {}} [$inst getName]]]
-  if {$unit eq {}} {
+  if {![info exists unit_of_inst($inst)]} {
     incr others
     continue
   }
-  lassign $unit title group
+  lassign $unit_of_inst($inst) title group
   gui::highlight_inst [$inst getName] $group
   incr count($title)
 }
