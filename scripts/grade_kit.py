@@ -20,6 +20,12 @@ SRAMS = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
 ]
 
+# Graded views that the aged corners read, and the delay tables that aging scales
+AGED_STDCELL_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+AGED_SRAM_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m55C"]
+DELAY_TABLES = ("cell_rise", "cell_fall")
+UNSCALED_DELAY_FORMS = ("rise_propagation", "fall_propagation", "intrinsic_rise", "intrinsic_fall")
+
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CLOCK_TRUNK_LAYERS = ["Metal4", "Metal5"]
 CLOCK_RULE = "clock_2w2s"
@@ -39,6 +45,13 @@ def kit_files(pdk_root):
         for corner in SRAM_CORNERS:
             files.append(ref / "sg13g2_sram" / "lib" / f"{macro}_{corner}.lib")
     return files
+
+
+def aged_files():
+    """Pairs of (graded Liberty name, name of its aged copy)."""
+    names = [f"sg13g2_stdcell_{corner}.lib" for corner in AGED_STDCELL_CORNERS]
+    names += [f"{macro}_{corner}.lib" for macro in SRAMS for corner in AGED_SRAM_CORNERS]
+    return [(name, name[:-len(".lib")] + "_aged.lib") for name in names]
 
 
 def tech_lef(pdk_root):
@@ -297,6 +310,53 @@ def grade_liberty(text):
     return emit_liberty(root), counts
 
 
+# Aging
+
+def scale_numbers(text, factor):
+    return re.sub(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?",
+                  lambda match: f"{float(match.group(0)) * factor:.10g}", text)
+
+
+def is_values(statement):
+    return re.match(r"values\s*\(", significant(statement.raw)) is not None
+
+
+def delay_tables(group):
+    """Every cell_rise and cell_fall group below a timing group."""
+    found = []
+    for item in group.items:
+        if isinstance(item, Group):
+            if item.kind in UNSCALED_DELAY_FORMS:
+                raise ValueError(f"{item.kind} in {group.kind} {group.name} is a delay form that aging does not scale")
+            if item.kind in DELAY_TABLES and group.kind == "timing":
+                found.append(item)
+            else:
+                found.extend(delay_tables(item))
+        elif item.name in UNSCALED_DELAY_FORMS:
+            raise ValueError(f"{item.name} in {group.kind} {group.name} is a delay form that aging does not scale")
+    return found
+
+
+def age_liberty(text, graded_name):
+    """The aged copy of a graded file and the number of tables scaled."""
+    root = parse_liberty(text)
+    library = library_of(root)
+    tables = delay_tables(library)
+    for table in tables:
+        for item in table.items:
+            if isinstance(item, Statement) and is_values(item):
+                item.raw = re.sub(r'"[^"]*"', lambda match: scale_numbers(match.group(0), AGING_LATE), item.raw)
+
+    # Own library name and a note above the library group, below the kit's licence
+    head_match = list(re.finditer(r"library\s*\(\s*\"?([^\"\s)]+)", library.head))[-1]
+    note = (f"/* Aged copy of {graded_name}, written by scripts/grade_kit.py.\n"
+            f"   Every cell_rise and cell_fall table holds the graded values times {AGING_LATE}, the Grade 2\n"
+            f"   aging of late cell delays. Timing checks, transitions and limits are as graded. */\n")
+    library.head = (library.head[:head_match.start()] + note + library.head[head_match.start():head_match.end()]
+                    + "_aged" + library.head[head_match.end():])
+    return emit_liberty(root), len(tables)
+
+
 # Technology rules
 
 def layer_rules(lef_text, layer):
@@ -357,6 +417,11 @@ def main():
         (lib_dir / source.name).write_text(graded)
         print(f"{source.name}: {counts['tightened']} tightened, {counts['added']} added, "
               f"{counts['kept']} kept")
+
+    for graded_name, aged_name in aged_files():
+        aged, count = age_liberty((lib_dir / graded_name).read_text(), graded_name)
+        (lib_dir / aged_name).write_text(aged)
+        print(f"{aged_name}: {count} delay tables aged")
 
     lef_text = tech_lef(args.pdk_root).read_text()
     (args.out / "clock_ndr.tcl").write_text(clock_rule_tcl(lef_text))

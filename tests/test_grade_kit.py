@@ -106,6 +106,87 @@ def check_liberty(kit_path, graded_path):
     return failures
 
 
+def values_numbers(statement):
+    quoted = "".join(re.findall(r'"[^"]*"', statement.raw))
+    return [float(number) for number in re.findall(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?", quoted)]
+
+
+def compare_aged(graded, aged, in_delay_table, name, counts):
+    """Failures where the aged group is not the graded one with its delay values times the aging factor."""
+    graded_items = [item for item in graded.items
+                    if isinstance(item, grade_kit.Group) or grade_kit.significant(item.raw)]
+    aged_items = [item for item in aged.items
+                  if isinstance(item, grade_kit.Group) or grade_kit.significant(item.raw)]
+    if len(graded_items) != len(aged_items):
+        return [f"{name}: {len(aged_items)} items, graded has {len(graded_items)}"]
+    failures = []
+    for graded_item, aged_item in zip(graded_items, aged_items):
+        if isinstance(graded_item, grade_kit.Group) != isinstance(aged_item, grade_kit.Group):
+            failures.append(f"{name}: a group and a statement stand in the same place")
+        elif isinstance(graded_item, grade_kit.Group):
+            if (graded_item.kind, graded_item.name) != (aged_item.kind, aged_item.name):
+                failures.append(f"{name}: {aged_item.kind} {aged_item.name} in place of "
+                                f"{graded_item.kind} {graded_item.name}")
+                continue
+            delay_table = graded.kind == "timing" and graded_item.kind in grade_kit.DELAY_TABLES
+            failures.extend(compare_aged(graded_item, aged_item, delay_table,
+                                         f"{name}/{graded_item.kind}({graded_item.name})", counts))
+        elif in_delay_table and grade_kit.is_values(graded_item):
+            expected = [value * grade_kit.AGING_LATE for value in values_numbers(graded_item)]
+            found = values_numbers(aged_item)
+            counts["tables"] += 1
+            if len(found) != len(expected):
+                failures.append(f"{name}: {len(found)} values, graded has {len(expected)}")
+            elif any(abs(value - want) > 1e-9 * max(1.0, abs(want)) for value, want in zip(found, expected)):
+                value, want = next((value, want) for value, want in zip(found, expected)
+                                   if abs(value - want) > 1e-9 * max(1.0, abs(want)))
+                failures.append(f"{name}: {value:g} where the graded value times {grade_kit.AGING_LATE} is {want:g}")
+        else:
+            graded_text = re.sub(r"\s+", " ", grade_kit.significant(graded_item.raw))
+            aged_text = re.sub(r"\s+", " ", grade_kit.significant(aged_item.raw))
+            if graded_text != aged_text:
+                failures.append(f"{name}: '{aged_text[:60]}' differs from the graded '{graded_text[:60]}'")
+    return failures
+
+
+def check_aged_liberty(kit_path, graded_path, aged_path):
+    """Failures of one aged copy against its graded file and the kit."""
+    if not aged_path.exists():
+        return [f"{aged_path} is missing"]
+    aged_text = aged_path.read_text()
+    graded_library = grade_kit.library_of(grade_kit.parse_liberty(graded_path.read_text()))
+    aged_root = grade_kit.parse_liberty(aged_text)
+    aged_library = grade_kit.library_of(aged_root)
+    failures = []
+
+    if not re.search(rf"/\*[^*]*grade_kit\.py[^*]*times {re.escape(str(grade_kit.AGING_LATE))}", aged_library.head):
+        failures.append("no note above the library of what wrote the copy and by what factor")
+    if aged_library.name != graded_library.name + "_aged":
+        failures.append(f"library {aged_library.name}, expected {graded_library.name}_aged")
+
+    kit_limits, kit_default = grade_kit.effective_limits(grade_kit.parse_liberty(kit_path.read_text()))
+    aged_limits, aged_default = grade_kit.effective_limits(aged_root)
+    if aged_default is None or (kit_default is not None and aged_default > kit_default + TOLERANCE):
+        failures.append(f"default limit {aged_default} looser than the kit's {kit_default}")
+    for key, (kit_limit, kit_clock) in sorted(kit_limits.items()):
+        limit = aged_limits.get(key, (None, kit_clock))[0]
+        cap = grade_kit.CLOCK_LIMIT_NS if kit_clock else grade_kit.DATA_LIMIT_NS
+        name = "/".join(key)
+        if limit is None:
+            failures.append(f"{name} has no limit")
+            continue
+        if kit_limit is not None and limit > kit_limit + TOLERANCE:
+            failures.append(f"{name} {limit:g} ns over the kit's {kit_limit:g} ns")
+        if limit > cap + TOLERANCE:
+            failures.append(f"{name} {limit:g} ns over {cap:g} ns")
+
+    counts = {"tables": 0}
+    failures.extend(compare_aged(graded_library, aged_library, False, aged_library.name, counts))
+    if counts["tables"] == 0:
+        failures.append("no delay table found")
+    return failures
+
+
 def check_derate(path):
     if not path.exists():
         return [f"{path} is missing"]
@@ -179,24 +260,59 @@ def loosen(kit_dir, work_dir):
     return work_dir
 
 
+def misage(kit_dir, work_dir):
+    """A copy with one aged delay table scaled by 1.05 and one aged SRAM limit raised to 0.8 ns."""
+    shutil.copytree(kit_dir, work_dir, dirs_exist_ok=True)
+    path = work_dir / "lib" / "sg13g2_stdcell_slow_1p08V_125C_aged.lib"
+    root = grade_kit.parse_liberty(path.read_text())
+    table = grade_kit.delay_tables(grade_kit.library_of(root))[0]
+    statement = next(item for item in table.items
+                     if isinstance(item, grade_kit.Statement) and grade_kit.is_values(item))
+    statement.raw = re.sub(r'"[^"]*"', lambda match: grade_kit.scale_numbers(match.group(0), 1.05 / 1.06),
+                           statement.raw)
+    path.write_text(grade_kit.emit_liberty(root))
+    print(f"scaled the first delay table of {path.name} by 1.05 in place of 1.06")
+
+    path = work_dir / "lib" / "RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C_aged.lib"
+    root = grade_kit.parse_liberty(path.read_text())
+    cell = grade_kit.library_of(root).groups("cell")[0]
+    pin = next(group for group in cell.groups("pin") if group.name == "A_WEN")
+    statement = pin.attribute("max_transition")
+    statement.raw = re.sub(r'("?)[-+0-9.eE]+("?\s*;)', r"\g<1>0.8\2", statement.raw, count=1)
+    path.write_text(grade_kit.emit_liberty(root))
+    print(f"raised A_WEN of {path.name} to 0.8 ns")
+    return work_dir
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kit", nargs="?", type=Path, default=ROOT / "build" / "kit")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--loosen", action="store_true",
                         help="run on a copy with one SRAM limit loosened, which must fail")
+    parser.add_argument("--misage", action="store_true",
+                        help="run on a copy with one aged table and one aged limit wrong, which must fail")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as scratch:
-        kit_dir = loosen(args.kit, Path(scratch)) if args.loosen else args.kit
+        kit_dir = args.kit
+        if args.loosen:
+            kit_dir = loosen(args.kit, Path(scratch))
+        elif args.misage:
+            kit_dir = misage(args.kit, Path(scratch))
         checks = []
-        for source in grade_kit.kit_files(args.pdk_root):
+        kit_paths = {source.name: source for source in grade_kit.kit_files(args.pdk_root)}
+        for source in kit_paths.values():
             graded = kit_dir / "lib" / source.name
             checks.append((source.name, lambda source=source, graded=graded: check_liberty(source, graded)))
+        for graded_name, aged_name in grade_kit.aged_files():
+            checks.append((aged_name, lambda kit=kit_paths[graded_name], graded=kit_dir / "lib" / graded_name,
+                           aged=kit_dir / "lib" / aged_name: check_aged_liberty(kit, graded, aged)))
         checks.append(("aged_derate.tcl", lambda: check_derate(kit_dir / "aged_derate.tcl")))
         checks.append(("clock_ndr.tcl", lambda: check_clock_rule(kit_dir / "clock_ndr.tcl",
                                                                  grade_kit.tech_lef(args.pdk_root))))
         libraries = [kit_dir / "lib" / source.name for source in grade_kit.kit_files(args.pdk_root)]
+        libraries += [kit_dir / "lib" / aged_name for _, aged_name in grade_kit.aged_files()]
         checks.append(("timer reads the graded Liberty", lambda: check_timer_reads(libraries)))
 
         passed = failed = 0
