@@ -66,7 +66,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-if {[string match *_aged $corner]} {
+# A session that reads the kit's aged libraries has the aging in their tables already
+if {[string match *_aged $corner] && ![info exists ::aged_libraries]} {
   source $kit_dir/aged_derate.tcl
 }
 

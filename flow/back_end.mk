@@ -60,16 +60,21 @@ final_picture: $(FINAL)/$(DESIGN).png
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
 # order and the power reports. Every timing view is written in a session of its own.
 VIEWS := $(BUILD)/views
-# The timing model carries no derate (views written with the aged derate came out equal to the
-# fresh ones), so the aged corners are the slow and fast views under the parent's own derate.
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# The model writer keeps the derates on checks but drops them on delays, so the aged views are
+# written from the kit step's aged libraries, which carry the aging in their delay tables.
+VIEW_CORNERS := slow_1p08V_125C slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m40C_aged
+AGED_CORNERS := slow_1p08V_125C_aged fast_1p32V_m40C_aged
+AGED_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner)_aged.lib) \
+  $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(KIT)/lib/$(macro)_$(corner)_aged.lib))
+
+$(AGED_LIBS): $(KIT)/graded ;
 
 # $(call write_view,VIEW,CORNER)
 write_view = STAGE=views VIEW=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/views.tcl,$(VIEWS)/$(1)_$(2).log)
 
 .PHONY: views
 views: private override THREADS := $(BACK_END_THREADS)
-views: gds
+views: gds $(AGED_LIBS)
 	@mkdir -p $(VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,liberty,$(corner)) &&) true
 	$(call write_view,abstract,typ_1p20V_25C)
@@ -81,3 +86,4 @@ views: gds
 	cp $(POWER_DIR)/full.rpt $(VIEWS)/$(DESIGN)_power_full.rpt
 	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
 	  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).pins
+

@@ -11,11 +11,31 @@ read_db [file join $final_dir $design.odb]
 
 # Libraries of one corner
 # The kit ships SRAM fast views only at -55 C, and they serve the fast corners.
+proc corner_libraries {corner} {
+  set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+  set libraries [list [file join $::env(KIT_DIR) lib sg13g2_stdcell_$corner.lib]]
+  foreach lef $::env(MACRO_LEFS) {
+    lappend libraries [file join $::env(KIT_DIR) lib [file rootname [file tail $lef]]_$macro_corner.lib]
+  }
+  return $libraries
+}
+
 set corner $::env(VIEW_CORNER)
-set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
-read_liberty [file join $::env(KIT_DIR) lib sg13g2_stdcell_$corner.lib]
-foreach lef $::env(MACRO_LEFS) {
-  read_liberty [file join $::env(KIT_DIR) lib [file rootname [file tail $lef]]_$macro_corner.lib]
+if {[string match *_aged $corner]} {
+  # The aged copies carry the aging in their delay tables, because the model writer keeps the
+  # derates on checks but drops them on delays. Aging slows late delays only, as in sign-off, so
+  # the fresh libraries stay the early ones, and the constraints leave their aged derate out.
+  foreach library [corner_libraries $corner] {
+    read_liberty -max $library
+  }
+  foreach library [corner_libraries [string range $corner 0 end-5]] {
+    read_liberty -min $library
+  }
+  set ::aged_libraries 1
+} else {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
 }
 
 # Constraints of the view's mode at that corner, with the tree built
