@@ -87,3 +87,19 @@ views: gds $(AGED_LIBS)
 	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
 	  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).pins
 
+# Aged views against the routed block's timing at the same corners, in a session like sign-off's.
+# A second session reads the aged libraries in place of the aged derate.
+VIEWS_COMPARE_DIR := build/views_compare
+
+.PHONY: views_compare
+views_compare: views
+	@mkdir -p $(VIEWS_COMPARE_DIR)
+	@for corner in $(AGED_CORNERS); do for libraries in fresh aged; do \
+	  run=$(VIEWS_COMPARE_DIR)/$${corner}_$$libraries; \
+	  COMPARE_CORNER=$$corner COMPARE_LIBRARIES=$$libraries COMPARE_OUTPUT=$$run.txt \
+	    sta -no_splash -threads $(THREADS) -exit scripts/views_compare.tcl > $$run.log 2>&1 \
+	    || { tail -n 20 $$run.log; exit 1; }; \
+	done; done
+	python3 scripts/views_compare.py --views $(VIEWS) --design $(DESIGN) --runs $(VIEWS_COMPARE_DIR) \
+	  --corners $(AGED_CORNERS) --output $(VIEWS_COMPARE_DIR)/table.rst
+
