@@ -103,3 +103,11 @@ views_compare: views
 	python3 scripts/views_compare.py --views $(VIEWS) --design $(DESIGN) --runs $(VIEWS_COMPARE_DIR) \
 	  --corners $(AGED_CORNERS) --output $(VIEWS_COMPARE_DIR)/table.rst
 
+# Every view read back once by the tool that a parent team uses for it. VIEW_DIR may name a copy.
+VIEW_DIR ?= $(VIEWS)
+
+.PHONY: views_check
+views_check: $(KIT)/graded
+	python3 scripts/views_check.py --views $(VIEW_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --libs $(TYPICAL_LIBS) --macros $(MACROS) \
+	  --work build/views_check
