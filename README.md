@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through scan stitching, the floorplan check, the scan shift simulation, equivalence of the stitched netlist with the RTL and the early sign-off, and ends with a count of passed and failed steps. It takes about 9 minutes on 15 cores.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views at the three library corners and the two aged ones, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make views_compare` (the aged views against the block's own timing at the same corners), `make views_check` (every view read back by the tool that uses it, `VIEW_DIR=` another folder), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
@@ -60,7 +60,7 @@ The project needs the sign-off command `signoff` (its checks are the project's s
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and its run list |
 | `constraints/` | timing constraints for the functional and scan-shift modes |
-| `scripts/` | kit grading, floorplan, trunk-layer and scan checks, power, GDS merge, pin order |
+| `scripts/` | kit grading, floorplan, trunk-layer and scan checks, power, GDS merge, pin order, comparison and read-back of the views |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
