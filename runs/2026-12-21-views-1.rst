@@ -67,7 +67,7 @@ Comparison with the block
 
 The checks in the view carry the OCV along with the aging, so they agree with sign-off to within 9 ps on these ports. Over every port of the group the setup arcs of the 55 readout inputs lie 2 to 7 ps above the block. The hold arcs of the 50 AHB inputs lie between 12 ps below and 76 ps above it (6 ps below and 23 ps above at the fast corner). The high ones are ``hwdata`` ports whose transition at the pin is 0.11 to 0.17 ns, where the view's tables are coarse. A view can therefore promise the parent up to 12 ps more hold slack than the block has.
 
-The clock-to-output arcs carry the aging but not the OCV, which the view leaves to the parent. The 0.171 ns between sign-off and the view at the slow corner is mostly that 5% of the 3.4 ns path. On top of that every merged output reads 19 to 20 ps faster in the view than in the block (8 to 9 ps at the fast corner), the same on all 85 ports. We have not traced this offset. It is not the aging, since the fresh slow view reads 18 ps under the block timed on the fresh libraries without any derate (3.049 against 3.067 ns at ``px_sol``).
+The clock-to-output arcs carry the aging but not the OCV, which the view leaves to the parent. The 0.171 ns between sign-off and the view at the slow corner is mostly that 5% of the 3.4 ns path. On top of that every merged output reads 19 to 20 ps faster in the view than in the block (8 to 9 ps at the fast corner), the same on all 85 ports. We have not traced this offset. It is not the aging, since the fresh slow view reads 18 ps under the block timed on the fresh libraries without any derate in an extra session (3.049 against 3.067 ns at ``px_sol``).
 
 The aged libraries give almost the same timing as the derate. Over the whole block in OpenSTA:
 
@@ -90,12 +90,12 @@ The aged libraries give almost the same timing as the derate. Over the whole blo
      - +0.133
      - +0.132
 
-The 16 ps at the slow corner come from the delay calculation. A derate multiplies each delay once it is computed, while the scaled tables go into the calculation, which then also gives slightly slower transitions (0.1693 to 0.1712 ns after the first flop of the worst path), and each stage after them is a little slower. On the worst path the copies are thus about 0.2% more pessimistic than sign-off.
+The 16 ps at the slow corner come from the delay calculation. A derate multiplies each delay once it is computed, while the scaled tables go into the calculation, which then also gives slightly slower transitions (0.1693 to 0.1712 ns after the first flop of the worst path, in a report of that path from each session), and each stage after them is a little slower. On the worst path the copies are thus about 0.2% more pessimistic than sign-off.
 
 What the parent had before
 --------------------------
 
-Before this run, the parent timed the aged corners on the fresh views with its own aged derate, which scales their delays but not their checks. The same ports, read in the same way from this run's fresh and aged views, in ns (the clock-to-output figures times the parent's derate, 1.113 on the fresh view and 1.05 on the aged one):
+Until now the integration notes had the parent time the aged corners on the fresh views under its own aged derate, which scales their delays but not their checks. The same ports, read in the same way from this run's fresh and aged views, in ns (the clock-to-output figures times the parent's derate, 1.113 on the fresh view and 1.05 on the aged one):
 
 .. list-table::
    :header-rows: 1
