@@ -136,29 +136,83 @@ Every flop is a scan flop in one of eight chains, stitched by location after pla
      - ``hclk``
      - 552
 
+Metal fill and density
+----------------------
+
+No metal fill is drawn in the block, only filler cells in the rows, so the kit's density rules are met on the chip after its own fill. The kit's density deck, run on the block's GDS alone (run density-1, on the layout of run closure-1), gives the densities below. Every layer is under its maximum, GatPoly meets its minimum, and every other layer needs the chip's fill to reach its minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block density
+     - kit's window
+   * - Activ
+     - 33.0%
+     - 35% to 55%
+   * - GatPoly
+     - 24.5%
+     - at least 15%
+   * - Metal1
+     - 26.1%
+     - 35% to 60%
+   * - Metal2
+     - 14.9%
+     - 35% to 60%
+   * - Metal3
+     - 17.7%
+     - 35% to 60%
+   * - Metal4
+     - 16.4%
+     - 35% to 60%
+   * - Metal5
+     - 7.4%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.7%
+     - 25% to 70%
+   * - TopMetal2
+     - 5.7%
+     - 25% to 70%
+
+The chip's fill may go anywhere inside the block at the kit's fill spacing from the block's own shapes, on Metal1 to Metal5 and on both top metals between the supply straps. Over the eight SRAMs, Metal1 to Metal4 are left to the macros and take no fill.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/hdr_merge/views/``.
+``make views`` writes the views of the routed block into ``build/hdr_merge/views/``, and ``make views_check`` reads each of them back once: the timer reads every Liberty under a top built from the LEF pins and both SDC files with the netlist and SPEF, OpenROAD reads the LEF, KLayout opens the GDS and finds the top cell and the three SRAM cells, and the pin order file is matched against the LEF's pins. The power reports are not read by any tool, and no parent floorplan or parent timing has been built with the views.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - written from
    * - ``hdr_merge.gds``
      - layout, with the cell and SRAM layouts merged in
+     - the routed DEF and the kit's cell and SRAM GDS
    * - ``hdr_merge.lef``
      - abstract with pins, antenna figures and obstructions
+     - the final database
    * - ``hdr_merge_CORNER.lib``
      - timing view in the func mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - the final database, its SPEF and the func constraints, with that corner's graded libraries alone
+   * - ``hdr_merge_slow_1p08V_125C_aged.lib``, ``hdr_merge_fast_1p32V_m40C_aged.lib``
+     - timing views at the two aged corners
+     - as above, with the kit step's aged libraries for late timing and the fresh ones for early timing
    * - ``hdr_merge.v``, ``hdr_merge.spef``
      - routed netlist and its parasitics from the router's extraction
+     - the final stage
    * - ``hdr_merge_func.sdc``, ``hdr_merge_shift.sdc``
      - constraints of each mode as the timer holds them after the clock tree
+     - the typical-corner sessions
    * - ``hdr_merge.pins``
      - pin order, edge by edge (``#N``, ``#S``, ``#W``), with each pin's layer and location
+     - the routed DEF
    * - ``hdr_merge_power_idle.rpt``, ``hdr_merge_power_full.rpt``
      - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
+     - ``make power`` on the routed netlist and SPEF
 
-Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. A timing view carries no derate: views written with the aged derate loaded had the same tables as the fresh ones. The top level therefore times the aged corners on the slow and fast views under its own OCV and aged derate (late cell delay 1.113, early 0.95), as it does for every other cell. Port budgets in the views count from the mean clock arrival at the registers, as above.
+Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. The kit ships SRAM fast views at ``fast_1p32V_m55C`` only, and these serve both fast corners in the block and in its views.
+
+The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by 39 ps on setup and 81 ps on hold at ``slow_1p08V_125C_aged`` (run views-1). Port budgets in the views count from the mean clock arrival at the registers, as above.
