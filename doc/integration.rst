@@ -136,6 +136,11 @@ Every flop is a scan flop in one of eight chains, stitched by location after pla
      - ``hclk``
      - 552
 
+Power grid and IR drop
+----------------------
+
+The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.055% (0.67 mV at 1.20 V) from those pins to the worst cell at the workload's 13.4 mW, with ideal supplies at the pins (run closure-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.94% (35.3 mV) of the 3% per rail at the block's pins.
+
 Metal fill and density
 ----------------------
 

@@ -5,3 +5,6 @@ route-1,2026-12-20,75ee9a7,final (routed; decks not run),1,65744,76136,55.26,274
 route-2,2026-12-20,ff9daca,final (routed; decks not run),1,65125,75748,55.29,2742.72x1375.92,0.695,0.000,0.073,0,0 (router check),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 route-3,2026-12-20,71e8a2f,final (routed; whole sign-off with decks),1,65125,76233,55.35,2742.72x1375.92,0.706,0.000,0.054,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 signoff-1,2026-12-21,229814b,make signoff from a clean checkout (SIGNOFF PASS),1,65125,76233,55.35,2742.72x1375.92,0.706,0.000,0.054,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
+views-1,2026-12-21,229814b,make views with the aged views and their read-back on the route-3 layout,1,65125,76233,55.35,2742.72x1375.92,,,,,,OpenSTA at the two aged corners against sign-off's session
+closure-1,2026-12-21,a7e9c15,make signoff from a clean checkout (SIGNOFF FAIL on record alone; figures recorded after),1,55322,65888,53.46,2742.72x1375.92,0.638,0.000,0.070,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
+density-1,2026-12-21,a7e9c15,kit density deck on the GDS of the closure-1 layout (every metal under its minimum; no fill drawn),1,,,,2742.72x1375.92,,,,,,

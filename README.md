@@ -2,40 +2,43 @@
 
 `hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 115 MHz pixel clock. Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, route-3](runs/hdr_merge_routed.png)
+![Routed layout, closure-1](runs/hdr_merge_routed.png)
 
-The picture is the routed layout of run route-3 (commit 71e8a2f): the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners.
+The picture is the routed layout of run closure-1 (commit a7e9c15), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same run coloured by unit.
 
 ## Targets and results
 
-Figures come from run route-3, the whole sign-off run of commit 71e8a2f with the DRC and LVS decks, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. Run signoff-1 (commit 229814b, from a clean checkout) gave the same figures. The record [runs/2026-12-20-route-3.rst](runs/2026-12-20-route-3.rst) gives setup and hold for each mode and corner.
+Figures come from run closure-1, `make signoff` from a clean checkout of commit a7e9c15, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. The record [runs/2026-12-21-closure-1.rst](runs/2026-12-21-closure-1.rst) gives setup and hold for each mode and corner and the worst paths.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.706 ns (func, `slow_1p08V_125C_aged`), TNS 0 | route-3 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.054 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | route-3 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 110 ps | route-3 |
-| clock insertion delay and skew | | 1.91 ns and 0.154 ns (`slow_1p08V_125C_aged`) | route-3 |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | route-3 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | route-3 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | 8,725 cycles | route-3 bench |
-| static IR drop | 3% per rail | 0.09% | route-3 |
-| idle standard-cell power | at most 15% of full load | 12.2% (2.36 against 19.37 mW, typical) | route-3, `make power` |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 264 trunk nets, 0 um below Metal4 outside pin access | route-3, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | route-3 |
-| size | about 33,000 cells (ceiling 66,000) | 65,125 synthesized, 76,233 placed (missed) | route-3 |
-| starting utilization | 53% | 52.92% | route-3 |
-| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um | frozen at ff9daca |
+| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.638 ns (func, `slow_1p08V_125C_aged`), TNS 0 | closure-1 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.070 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | closure-1 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 133 ps | closure-1 |
+| clock insertion delay and skew | | 2.21 ns and 0.246 ns (`slow_1p08V_125C_aged`) | closure-1 |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | closure-1 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | closure-1 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | closure-1 bench |
+| static IR drop | 3% per rail | 0.055% (0.67 mV) | closure-1 |
+| idle standard-cell power | at most 15% of full load | 11.8% (2.12 against 18.05 mW, typical) | closure-1, `make power` |
+| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | closure-1 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 558 trunk nets, 0 um below Metal4 outside pin access | closure-1, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | closure-1 |
+| size | estimate of about 33,000 cells; planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 65,888 placed and routed | closure-1 |
+| starting utilization | 53% | 51.01% (missed, open) | closure-1 |
+| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | closure-1 |
+
+The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The starting utilization misses its target because the outline was frozen for the netlist at RTL freeze (52.92%), and register-level clock gating has since taken about 9,800 cells out of the netlist. The locked outline goal holds the die, so the miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the floorplan check reports it as open.
 
 ## Status
 
-RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um (the specification's RTL freeze section says what a later RTL change needs).
+RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um, now also a goal of the specification's limits (the specification's RTL freeze section says what a later RTL change needs).
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, and the flow from synthesis to GDS on the planned floorplan, with the clock trunk on Metal4 and Metal5. The whole sign-off run of route-3 passed every check, DRC and LVS included. Its only failures were the two pending rows for DRC and LVS, which nothing failed under, and they have been removed since. The project's own scripts pass on the final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check and the idle power measurement. `make views` writes the hand-off views. CI runs coverage (99.5% of lines, 99.1% of branches on commit a7d600a) and the mutant check.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, and the hand-off views at all five corners (`make views`, read back by `make views_check`). In run closure-1 every sign-off check passed except `record`, whose figures route-3 had written before the gating; the new figures are recorded from the same build. The project's own scripts pass on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check and the idle power measurement.
 
-`make signoff` from a clean checkout of commit 229814b (run signoff-1, [record](runs/2026-12-21-signoff-1.rst)) rebuilt the same layout and gave SIGNOFF PASS, and every one of the project's own scripts passed on its final netlist and layout. The design is signed off by that verdict, with two items of the project's own still open and listed in [signoff/pending](signoff/pending): the size, which is more than twice the plan (the specification's Size section gives the reason), and register-level clock gating, which synthesis of the whole design hardly infers, so that the RTL carries explicit gates. The kit's density rules were not checked, and no metal fill is drawn.
+Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show; [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone (no fill is drawn); the integration notes give each layer's density for the chip's fill.
 
-The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels.
+The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels; the integration notes give the chip its share.
 
 ## Building and testing
 
