@@ -47,7 +47,7 @@ Clocks
      - 0.565 ns
      - 0.106 ns
 
-Across all 6,237 registers the ``pix_clk`` tree has 0.246 ns of skew at ``slow_1p08V_125C_aged``, and its largest slew at a register clock pin is 133 ps at ``typ_1p20V_25C``. The figures come from sign-off's clock check of run closure-1.
+Over all 6,237 registers, sign-off's clock check gives a largest skew of 0.246 ns and a largest slew at a register clock pin of 133 ps (at ``typ_1p20V_25C``). The figures come from runs closure-1 and release-1, which gave the same values.
 
 Resets
 ------
@@ -85,7 +85,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop is a scan flop in one of eight chains, stitched by location after placement. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of run closure-1.
+Every flop is a scan flop in one of eight chains, stitched by location after placement. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Every flop is a scan flop in one of eight chains, stitched by location after pla
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.055% (0.67 mV at 1.20 V) from those pins to the worst cell at the workload's 13.4 mW, with ideal supplies at the pins (run closure-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.94% (35.3 mV) of the 3% per rail at the block's pins.
+The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.055% (0.67 mV at 1.20 V) from those pins to the worst cell at the workload's 13.4 mW, with ideal supplies at the pins (runs closure-1 and release-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.94% (35.3 mV) of the 3% per rail at the block's pins.
 
 Metal fill and density
 ----------------------

@@ -8,25 +8,25 @@ The picture is the routed layout of run closure-1 (commit a7e9c15), drawn by `fl
 
 ## Targets and results
 
-Figures come from run closure-1, `make signoff` from a clean checkout of commit a7e9c15, recorded in [runs/](runs/runs.csv) and, as sign-off wrote them, in `runs/signoff.csv`. The record [runs/2026-12-21-closure-1.rst](runs/2026-12-21-closure-1.rst) gives setup and hold for each mode and corner and the worst paths.
+Figures come from run release-1, `make signoff` from a clean checkout of the release commit a93886b, which gave SIGNOFF PASS. Run closure-1 (commit a7e9c15) gave the same 124 figures. Both are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-closure-1.rst](runs/2026-12-21-closure-1.rst) gives setup and hold for each mode and corner and the worst paths.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.638 ns (func, `slow_1p08V_125C_aged`), TNS 0 | closure-1 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.070 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | closure-1 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 133 ps | closure-1 |
-| clock insertion delay and skew | | 2.21 ns and 0.246 ns (`slow_1p08V_125C_aged`) | closure-1 |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | closure-1 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | closure-1 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | closure-1 bench |
-| static IR drop | 3% per rail | 0.055% (0.67 mV) | closure-1 |
-| idle standard-cell power | at most 15% of full load | 11.8% (2.12 against 18.05 mW, typical) | closure-1, `make power` |
-| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | closure-1 |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 558 trunk nets, 0 um below Metal4 outside pin access | closure-1, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | closure-1 |
-| size | estimate of about 33,000 cells; planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 65,888 placed and routed | closure-1 |
-| starting utilization | 53% | 51.01% (missed, open) | closure-1 |
-| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | closure-1 |
+| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.638 ns (func, `slow_1p08V_125C_aged`), TNS 0 | release-1 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.070 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | release-1 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 133 ps | release-1 |
+| clock insertion delay and skew | | 2.21 ns and 0.246 ns (`slow_1p08V_125C_aged`) | release-1 |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | release-1 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | release-1 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | release-1 bench |
+| static IR drop | 3% per rail | 0.055% (0.67 mV) | release-1 |
+| idle standard-cell power | at most 15% of full load | 11.8% (2.12 against 18.05 mW, typical) | release-1, `make power` |
+| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | release-1 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 558 trunk nets, 0 um below Metal4 outside pin access | release-1, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | release-1 |
+| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 65,888 placed and routed | release-1 |
+| starting utilization | 53% | 51.01% (missed, open) | release-1 |
+| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | release-1 |
 
 The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The starting utilization misses its target because the outline was frozen for the netlist at RTL freeze (52.92%), and register-level clock gating has since taken about 9,800 cells out of the netlist. The locked outline goal holds the die, so the miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the floorplan check reports it as open.
 
@@ -34,11 +34,28 @@ The size estimate of about 33,000 cells could not hold: each merge lane needs ei
 
 RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um, now also a goal of the specification's limits (the specification's RTL freeze section says what a later RTL change needs).
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, and the hand-off views at all five corners (`make views`, read back by `make views_check`). In run closure-1 every sign-off check passed except `record`, whose figures route-3 had written before the gating; the new figures are recorded from the same build. The project's own scripts pass on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check and the idle power measurement.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, and the hand-off views at all five corners (`make views`, read back by `make views_check`). `make signoff` from a clean checkout of the release commit (run release-1) gave SIGNOFF PASS, and the project's own scripts passed on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement and the floorplan check, which reports the one open item below. The design is signed off by that verdict.
 
-Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show; [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone (no fill is drawn); the integration notes give each layer's density for the chip's fill.
+Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill.
 
-The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels; the integration notes give the chip its share.
+The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels inside the block. The integration notes give the chip's grid its share.
+
+## Release 1.0
+
+Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit, and the commits after it add only the release record and this section. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst).
+
+Closed at this release: timing in both modes at all five corners, DRC and LVS, the electrical and clock checks, IR drop, idle power, register-level clock gating, the trunk layers, scan shift through every chain, the four-state runs, equivalence, and the hand-off views at all five corners, each read back once.
+
+Open at this release, with figure and cause above: the starting utilization (51.01% against 53%, listed in [signoff/pending](signoff/pending)), and the mutant score's margin (27 of 30 against a bar of 85%, with each survivor's reason in [tb/README.rst](tb/README.rst)). No metal fill is drawn, and the chip's fill has to bring every metal layer over the block to the kit's minimum density.
+
+The views are built from a checkout by
+
+    make signoff        # or: make final gds
+    make views          # GDS, LEF, five timing views, netlist, SPEF, SDC, pin order, power reports
+    make views_check    # each view read back once
+    make views_compare  # the aged views against the block's own timing
+
+and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
 
 ## Building and testing
 
