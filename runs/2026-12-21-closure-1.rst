@@ -1,7 +1,7 @@
 Closure 1: register-level clock gating throughout
 =================================================
 
-Synthesis of the whole block had gated almost no register bits ("7 clock gates for 34 bits"), while a merge lane synthesized alone with its inputs timed got 88 gates for 507 bits. The trial-1 record had suggested that a missed timing estimate keeps the gates out, so diagnostic syntheses of commit a61796c were run with one setting changed at a time (outside the repository, four threads each):
+Synthesis of the whole block had gated almost no register bits, 34 of them behind 7 gates (its own report is quoted in the tools notes), while a merge lane synthesized alone with its inputs timed got 88 gates for 507 bits. The trial-1 record had suggested that a missed timing estimate keeps the gates out, so diagnostic syntheses of commit a61796c were run with one setting changed at a time (outside the repository, four threads each):
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +14,11 @@ Synthesis of the whole block had gated almost no register bits ("7 clock gates f
      - missed by 0.02 ns
      - 7, 34
      - 65,133
-   * - estimate derate 0.17 taken out
+   * - timing estimate without the aged stretch
      - met by 0.17 ns
      - 7, 34
      - 63,559
-   * - register policy free, no kept registers
+   * - registers free to be merged or dropped
      - missed by 0.02 ns
      - 7, 34
      - 63,092
