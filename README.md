@@ -42,7 +42,7 @@ The design is one flat level, so flat timing across a hierarchy does not apply, 
 
 ## Release 1.0
 
-Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit, and the commits after it add only the release record and this section. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst).
+Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit, and the commits after it change only notes and run records. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst).
 
 Closed at this release: timing in both modes at all five corners, DRC and LVS, the electrical and clock checks, IR drop, idle power, register-level clock gating, the trunk layers, scan shift through every chain, the four-state runs, equivalence, and the hand-off views at all five corners, each read back once.
 
