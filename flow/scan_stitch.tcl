@@ -55,9 +55,15 @@ proc input_pins {inst} {
   return $inputs
 }
 
+# Spare flops stay out of the chains
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -242,6 +248,7 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
   puts $report [format "%-6d %-8s %6d  %-40s %s" $index [dict get $scan_chains $index] \
     [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+puts $report "spare flops outside the chains: $spare_flops"
 close $report
 
 set orders [open [file join $report_dir scan_chains.txt] w]

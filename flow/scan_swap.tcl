@@ -11,8 +11,13 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 # A twin has two more pins, so the flop is made anew under its own name and joins the same nets.
 # Scan data stays open until the chains are stitched.
 set swapped 0
+set spares 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {![dict exists $scan_twins $master_name]} {
     continue
   }
@@ -54,7 +59,8 @@ set opened 0
 set kept_shut 0
 set freed_nets {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] < 0} {
+  if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] < 0
+      || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -97,7 +103,7 @@ foreach net [lsort -unique $freed_nets] {
   }
 }
 
-puts "Scan swap: $swapped flops, $opened clock gates on $scan_enable_port, $kept_shut SRAM gates left shut, $removed tie cells removed"
+puts "Scan swap: $swapped flops, $opened clock gates on $scan_enable_port, $kept_shut SRAM gates left shut, $removed tie cells removed, $spares spare cells left as they are"
 report_design_area
 
 save_stage

@@ -223,6 +223,14 @@ def check_floorplan(checks, start, placed, masters, settings):
                   f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%",
                   key="utilization")
 
+    # Spare cells come after global placement and do not count toward the target
+    prefix = settings["spare_prefix"]
+    spares = [c for name, c in placed.components.items() if name.startswith(prefix)]
+    spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in spares)
+    print(f"spare cells {len(spares)}, {spare_area:.0f} um2, {100.0 * spare_area / core_area:.2f}% of the core")
+    checks.expect(not any(c["master"] not in masters for c in spares), "spare cells without LEF")
+    checks.expect(len(spares) > 0, f"no spare cells ({prefix}*) in the placed design")
+
     die_width = placed.die[2] - placed.die[0]
     die_height = placed.die[3] - placed.die[1]
     aspect = float(settings["outline_aspect"])
@@ -421,8 +429,17 @@ def check_scan(checks, placed, masters, settings):
     first_stage = re.compile(settings["synchronizer_first_stage"])
     scan_enable = settings["scan_enable_port"]
 
-    flops = {name for name, c in placed.components.items() if c["master"] in scan_flops}
-    leftover = [name for name, c in placed.components.items() if c["master"] in plain_flops]
+    # Spare flops and spare clock gates are known by their prefix and stay outside the chains
+    prefix = settings["spare_prefix"]
+    spare_flops = {name for name, c in placed.components.items()
+                   if c["master"] in scan_flops | plain_flops and name.startswith(prefix)}
+    spare_gates = {name for name, c in placed.components.items()
+                   if c["master"] in gates and name.startswith(prefix)}
+    print(f"spare flops {len(spare_flops)} and spare clock gates {len(spare_gates)}, outside the scan rules")
+    flops = {name for name, c in placed.components.items()
+             if c["master"] in scan_flops and name not in spare_flops}
+    leftover = [name for name, c in placed.components.items()
+                if c["master"] in plain_flops and name not in spare_flops]
     checks.expect(not leftover, f"{len(leftover)} flops have no scan twin, such as {leftover[:3]}")
 
     domain = {flop: netlist.clock_port(flop, gates) for flop in flops}
@@ -451,7 +468,7 @@ def check_scan(checks, placed, masters, settings):
             if ("PIN", f"scan_out[{index}]") in loads:
                 ended = True
                 break
-            scan_data = [inst for inst, pin in loads if pin == "SCD" and inst in flops]
+            scan_data = [inst for inst, pin in loads if pin == "SCD" and (inst in flops or inst in spare_flops)]
             if not checks.expect(len(scan_data) == 1,
                                  f"chain {index} branches or stops after {len(chain)} flops ({len(scan_data)} next)"):
                 break
@@ -463,13 +480,15 @@ def check_scan(checks, placed, masters, settings):
             net = netlist.net_of.get((flop, "Q"))
         checks.expect(ended, f"chain {index} does not reach scan_out[{index}]")
         lengths[index] = len(chain)
-        clocks = {domain[flop] for flop in chain}
+        clocks = {domain[flop] for flop in chain if flop in flops}
         checks.expect(clocks == {clock}, f"chain {index} holds flops of {sorted(map(str, clocks))}, planned {clock}")
         if chain:
             checks.expect(not is_first_stage(chain[-1]),
                           f"chain {index} ends on the synchronizer first stage {chain[-1]}")
         print(f"chain {index}: {clock:8} {len(chain):6} flops")
 
+    chained_spares = spare_flops & set(in_chain)
+    checks.expect(not chained_spares, f"{len(chained_spares)} spare flops are in a chain")
     missing = flops - set(in_chain)
     checks.expect(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
     for clock in set(chain_clocks.values()):
@@ -483,7 +502,7 @@ def check_scan(checks, placed, masters, settings):
     off = [flop for flop in flops if flop not in enabled]
     checks.expect(not off, f"{len(off)} scan flops miss {scan_enable}, such as {off[:3]}")
     for name, component in placed.components.items():
-        if component["master"] not in gates:
+        if component["master"] not in gates or name in spare_gates:
             continue
         gated = netlist.net_of.get((name, "GCLK"))
         feeds_macro = any(inst != "PIN" and masters[placed.components[inst]["master"]]["class"] == "BLOCK"

@@ -77,11 +77,16 @@ def main():
     parser.add_argument("--orders", required=True, help="stitch order, one flop a line (scan_chains.txt)")
     parser.add_argument("--output", required=True, help="plusarg file for the bench")
     parser.add_argument("--scan-pin", default="SCD")
+    parser.add_argument("--spare-prefix", required=True, help="instance prefix of the spare cells")
     args = parser.parse_args()
 
     chains = read_report(args.report)
     orders = read_orders(args.orders)
     scan_flops, ports = read_netlist(args.netlist, args.scan_pin)
+
+    # Spare flops stay outside the chains
+    spare_flops = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+    scan_flops = [name for name in scan_flops if name not in spare_flops]
 
     # The stitch report must describe this netlist
     errors = []
@@ -103,8 +108,9 @@ def main():
     twice = sorted(name for name, count in ordered.items() if count > 1)
     missing = sorted(name for name in ordered if name not in netlist_flops)
     unchained = sorted(netlist_flops - set(ordered))
+    chained_spares = sorted(name for name in ordered if name in spare_flops)
     for label, names in (("in two chains", twice), ("not a scan flop of the netlist", missing),
-                         ("in no chain", unchained)):
+                         ("in no chain", unchained), ("spares in a chain", chained_spares)):
         if names:
             errors.append(f"{len(names)} flops {label}, first {names[0]}")
 
@@ -121,6 +127,7 @@ def main():
         lines.append(f"+chain_length_{index}={length}")
         print(f"{index:<6} {clock:<8} {length:>6}")
     print(f"{len(scan_flops)} scan flops in {args.netlist}, every one in exactly one chain")
+    print(f"{len(spare_flops)} spare flops ({args.spare_prefix}*), in no chain")
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text("\n".join(lines) + "\n")
     return 0
