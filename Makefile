@@ -37,7 +37,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold
 CLOCK_GATE_CELL := sg13g2_slgcp_1
 
 # Layout stages in order; each reads the database of the one before
-LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail
+LAYOUT_STAGES := floorplan scan_swap pdn place_global spares scan_stitch place_detail
 FLOW_SHARED := flow/settings.tcl flow/common.tcl tools/tools.mk $(LAYOUT_HOOK_FILES)
 
 export DESIGN THREADS SDC_FILE PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS SYNTH_NETLIST
@@ -93,6 +93,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout
 # $(call layout_stage,STAGE,INPUT,PREVIOUS): a stage, the file whose content it follows, the stage before it
+# A stage follows the database of the one before, not its DEF, which leaves out the cells held from repair.
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $(2) flow/$(1).tcl $(FLOW_SHARED) $(SDC_SOURCES) $(KIT_FILES) FORCE
 	$$(content_stamp)
@@ -109,11 +110,12 @@ $(1): $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),synth))
-$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).def,floorplan))
-$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).def,scan_swap))
-$(eval $(call layout_stage,place_global,$(BUILD)/pdn/$(DESIGN).def,pdn))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global/$(DESIGN).def,place_global))
-$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(DESIGN).def,scan_stitch))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(DESIGN).odb,floorplan))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(DESIGN).odb,scan_swap))
+$(eval $(call layout_stage,place_global,$(BUILD)/pdn/$(DESIGN).odb,pdn))
+$(eval $(call layout_stage,spares,$(BUILD)/place_global/$(DESIGN).odb,place_global))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares/$(DESIGN).odb,spares))
+$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(DESIGN).odb,scan_stitch))
 
 # The layout picture comes from OpenROAD's viewer, since the router draws none
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN).def flow/picture.tcl FORCE
@@ -192,11 +194,13 @@ SRAM_MODELS := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+SPARE_PREFIX := $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
+
 .PHONY: scan_shift
 scan_shift:
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	python3 scripts/scan_chains.py --netlist $(NETLIST) --report $(SCAN_REPORTS)/scan_chains.rpt \
-	  --orders $(SCAN_REPORTS)/scan_chains.txt --output $(SCAN_SHIFT_DIR)/chains.f
+	  --orders $(SCAN_REPORTS)/scan_chains.txt --output $(SCAN_SHIFT_DIR)/chains.f --spare-prefix $(SPARE_PREFIX)
 	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(NETLIST) tb/scan_shift_tb.sv \
 	  -f $(SCAN_SHIFT_DIR)/chains.f > $(SCAN_SHIFT_DIR)/files.f
 	@log=$(SCAN_SHIFT_DIR)/scan_shift.log; status=0; \

@@ -100,19 +100,24 @@ proc find_macros {} {
 }
 
 # Design checks that every landing must pass: constrained endpoints, legal macros, supplies.
-# A scan data pin without a net only waits for its chain.
+# A scan data pin without a net only waits for its chain, and spare cells have no clock.
 proc check_design {} {
   set block [ord::get_db_block]
   set report_file [file join $::report_dir check_setup.rpt]
   check_setup -verbose -unconstrained_endpoints -no_clock > $report_file
   set report [open $report_file]
   set open_endpoints 0
+  set spare_endpoints 0
   foreach line [split [read $report] "\n"] {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Warning:*" $pin]} {
       continue
     }
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    if {[string match $::spare_prefix* $inst_name]} {
+      incr spare_endpoints
+      continue
+    }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     if {$pin_name eq "SCD" && [$iterm getNet] eq "NULL"} {
       continue
@@ -121,6 +126,9 @@ proc check_design {} {
     incr open_endpoints
   }
   close $report
+  if {$spare_endpoints > 0} {
+    puts "Spare cell pins without a clock, left out: $spare_endpoints"
+  }
   if {$open_endpoints > 0} {
     error "$open_endpoints endpoints are unconstrained"
   }

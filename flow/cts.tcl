@@ -144,6 +144,23 @@ foreach net $trunk_nets {
 }
 puts "Trunk drivers raised to $clock_trunk_buffer: $resized"
 
+# Spare flops and their ties are held from here on, like the other spares
+set held 0
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+    }
+  }
+  incr held
+}
+puts "Spare cells held after the tree: $held"
+
 # Constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 read_timing

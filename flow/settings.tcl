@@ -104,6 +104,36 @@ set tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 set place_density 0.60
 set dont_use_cells {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
+# Spare cells
+# Banks of spares for metal-only fixes go in after global placement, one bank in each 200 um square
+# that holds registers, at the register nearest their centre, and more banks where any register
+# would still lie over 150 um from one. Every spare input is held by a tie cell, low but for the
+# flops' reset, and the diodes stay unconnected.
+set spare_prefix spare_
+set spare_bank_pitch 200.0
+set spare_reach 150.0
+set spare_bank {
+  inv     sg13g2_inv_2      2
+  buf     sg13g2_buf_2      2
+  nand2   sg13g2_nand2_1    2
+  nor2    sg13g2_nor2_1     2
+  and2    sg13g2_and2_1     1
+  or2     sg13g2_or2_1      1
+  xor2    sg13g2_xor2_1     1
+  xnor2   sg13g2_xnor2_1    1
+  mux2    sg13g2_mux2_1     1
+  aoi21   sg13g2_a21oi_1    1
+  oai21   sg13g2_o21ai_1    1
+  flop    sg13g2_sdfrbpq_1  2
+  clkgate sg13g2_slgcp_1    1
+  clkbuf  sg13g2_buf_4      1
+  diode   sg13g2_antennanp  2
+}
+set spare_open_kinds {diode}
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_bank_width 40.0
+
 # Corners after placement
 # Both are timed with the aged derate, which the constraints take from timing_corner.
 set timing_corners {slow_1p08V_125C_aged fast_1p32V_m40C_aged}
