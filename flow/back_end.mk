@@ -20,15 +20,15 @@ export FAST_LIBS
 
 $(FAST_LIBS): $(KIT)/graded ;
 
-$(eval $(call layout_stage,cts,$(BUILD)/place_detail/$(DESIGN).def $(BACK_END_SHARED),place_detail))
-$(eval $(call layout_stage,repair,$(BUILD)/cts/$(DESIGN).def $(BACK_END_SHARED),cts))
-$(eval $(call layout_stage,route_global,$(BUILD)/repair/$(DESIGN).def $(BACK_END_SHARED),repair))
-$(eval $(call layout_stage,route_detail,$(BUILD)/route_global/$(DESIGN).def $(BACK_END_SHARED),route_global))
+$(eval $(call layout_stage,cts,$(BUILD)/place_detail/$(DESIGN).odb $(BACK_END_SHARED),place_detail))
+$(eval $(call layout_stage,repair,$(BUILD)/cts/$(DESIGN).odb $(BACK_END_SHARED),cts))
+$(eval $(call layout_stage,route_global,$(BUILD)/repair/$(DESIGN).odb $(BACK_END_SHARED),repair))
+$(eval $(call layout_stage,route_detail,$(BUILD)/route_global/$(DESIGN).odb $(BACK_END_SHARED),route_global))
 
 $(foreach stage,$(BACK_END_STAGES),$(BUILD)/$(stage)/$(DESIGN).odb): private override THREADS := $(BACK_END_THREADS)
 
 # Fill, checks and the sign-off views
-$(FINAL)/inputs.sha256: $(BUILD)/route_detail/$(DESIGN).def flow/finish.tcl $(BACK_END_SHARED) $(FLOW_SHARED) \
+$(FINAL)/inputs.sha256: $(BUILD)/route_detail/$(DESIGN).odb flow/finish.tcl $(BACK_END_SHARED) $(FLOW_SHARED) \
   $(SDC_SOURCES) $(KIT_FILES) FORCE
 	$(content_stamp)
 
@@ -60,6 +60,13 @@ $(FINAL)/$(DESIGN)_units.png: $(FINAL)/$(DESIGN).def flow/picture_units.tcl
 	  openroad -gui -no_init -no_splash -exit flow/picture_units.tcl > $(FINAL)/picture_units.log 2>&1
 
 final_picture: $(FINAL)/$(DESIGN).png $(FINAL)/$(DESIGN)_units.png
+
+# Spare map of the routed block for the integration notes, which include the table from doc/
+.PHONY: spare_map
+spare_map: private override THREADS := $(BACK_END_THREADS)
+spare_map: $(FINAL)/$(DESIGN).odb
+	STAGE=spare_map $(call run_layout,flow/spare_map.tcl,$(BUILD)/spare_map.log)
+	cp $(BUILD)/spare_map/spare_map.rst doc/spare_map.rst
 
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
 # order and the power reports. Every timing view is written in a session of its own.

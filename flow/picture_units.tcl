@@ -17,6 +17,7 @@ set units {
   {{ratio fitter}    4 #ff0000 {u_fitter.}}
   {{ratio solver}    8 #ffa500 {u_solver.}}
   {{registers, cfg} 12 #ffc0cb {u_regs. u_cfg.}}
+  {{spare cells}     7 #0000ff {spare_}}
 }
 
 proc unit_of {name} {
