@@ -103,7 +103,13 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
-    layout.write(args.output)
+
+    # The library and every structure are dated zero rather than at the time of writing, so that
+    # a rebuild of the same DEF gives the same file.
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(args.output, save_options)
     print(f"{args.output}: {len(used)} cells, {copied} pin shapes copied to the drawing datatype")
 
 
