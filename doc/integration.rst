@@ -218,6 +218,8 @@ Hand-off views
      - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
      - ``make power`` on the routed netlist and SPEF
 
+The GDS carries zero dates in its library and structure headers, so a rebuild of the same commit gives the same file, and its SHA-256 can be checked against the release record.
+
 Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. The kit ships SRAM fast views at ``fast_1p32V_m55C`` only, and these serve both fast corners in the block and in its views.
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by 39 ps on setup and 81 ps on hold at ``slow_1p08V_125C_aged`` (run views-1). Port budgets in the views count from the mean clock arrival at the registers, as above.
