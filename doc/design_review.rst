@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. Every case below held for the plan and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
+The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
 
 First review
 ------------
@@ -203,3 +203,42 @@ Second review
      - serious
      - A dirty flag defers the reload until ``UPDATE``; nothing is merged until the shadow is loaded; a write that meets a reload waits instead of failing.
      - ``reset_pix`` (reset during a half-written configuration)
+
+Spare-cell revision
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A spare scan flop with its clock tied stops the stitching, which finds no clock port for it. Inserted after stitching, it fails the chain check as a flop in no chain, and as a plain flop it fails the floorplan check's scan-twin rule.
+     - serious
+     - Spare flops are ``sg13g2_sdfrbpq_1`` named ``spare_*``. The scan swap, the stitching, the chain check and the floorplan check skip the prefix and report the spares apart, and the full-scan statements cover the logic's flops only.
+     - run spares-1 (``make check_floorplan`` and ``make scan_shift`` on the spare build), and the probes in the tests' README
+   * - R2
+     - A spare flop has no clock: the tree's nets hold up to 8 loads, the kit's fanout limit, and a net under another unit's gate stops when that unit idles.
+     - serious
+     - Each bank holds a spare clock gate and a clock buffer to split a full net. The plan says which net a fix takes, and the spare map names it for every bank.
+     - run spares-1 (``make spare_map``, the spare map in the integration notes)
+   * - R3
+     - A fix net of about 240 um to a spare input can break the antenna ratio, and a metal-only fix cannot place a diode.
+     - serious
+     - Two unconnected antenna diodes in every bank.
+     - run spares-1 (``make spare_map`` fails unless every bank holds what the spare step placed)
+   * - R4
+     - A later fix starts from the database that went to masks, and only the commit is kept, so a rebuild that differs leaves nothing to fix.
+     - serious
+     - The release record gives the SHA-256 of the final DEF and GDS, and a second clean build at the pinned thread count must give the same. The GDS is written with zero dates.
+     - runs repro-1 and release-2
+   * - R5
+     - The spares move cell area and power past the record check's 2%, so a clean ``make signoff`` fails.
+     - serious
+     - The spare build's figures are recorded first, and the run record explains each figure that moved.
+     - runs spares-1 and release-2
+

@@ -85,7 +85,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop is a scan flop in one of eight chains, stitched by location after placement. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement. The 134 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +135,15 @@ Every flop is a scan flop in one of eight chains, stitched by location after pla
      - ``scan_out[7]``
      - ``hclk``
      - 552
+
+Spare cells
+-----------
+
+The block holds 67 banks of spare cells for metal-only fixes, 1,876 cells in all, placed as the specification's section Spare cells plans them. Every bank has the same 28 cells (inverters, buffers, two-input gates, a mux, AOI and OAI, two reset flops, a clock gate, a clock buffer, two unconnected antenna diodes and seven ties), named ``spare_bNN_KIND_N``. Every register of the logic lies within 145 um of a bank's centre in the routed layout. The map below gives each bank's place (the mean of its cells' places, from the core's origin), and the clock net that a fix in that bank would take for its spare flops: the nearest net with a free load below the clock root that has the most registers within 150 um, and the nearest on each ungated tree. A net marked "to split" is full, and a fix splits it with the bank's clock buffer. ``make spare_map`` rebuilds the table from the routed layout and lists every root for every bank in ``build/hdr_merge/spare_map/spare_leaves.rpt``.
+
+.. include:: spare_map.rst
+
+A fix is asked for as a change to the frozen RTL, with the failing test, report or review finding that shows the need, and with the signals and the registers it touches. It is made on the database of the release that went to masks, which the release record identifies by the SHA-256 of its DEF and GDS, and which ``make gds`` rebuilds exactly from the release commit. The change is synthesized, and its logic is mapped onto spares of the banks nearest the registers it touches. Only the metal and via layers change, and the spares are used where they stand. The fix has its own sign-off configuration with the same limits and a frozen table, and its GDS must equal the released one on every layer below Metal1. A fix that uses a spare flop leaves the scan chains as they are, unless its record says otherwise and updates the chain table above.
 
 Power grid and IR drop
 ----------------------

@@ -226,7 +226,7 @@ Resets
 Test mode and scan
 ------------------
 
-The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop in one of eight chains. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the delayed configuration clear is bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
+The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,237) is a scan flop in one of eight chains, and the 134 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the delayed configuration clear is bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
 
 Clock gating and idle power
 ---------------------------
@@ -292,3 +292,78 @@ The macros sit where their data go. ``u_lb_hg`` and ``u_lb_lg`` are in the north
 A register-to-register stage at the aged slow corner has (8.70 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.8 ns of fresh-slow delay, 6.7 ns after clock OCV. Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered with no logic in front, close to its pins. The readout inputs leave 8.70 - 3.5 - 0.26 = 4.9 ns from pin to port flop, and the merged outputs 8.70 - 3.9 - 0.26 = 4.5 ns from the mean clock arrival to the pin.
 
 ``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. ``hclk`` has its own small tree in the west, where the register interface sits. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
+
+Spare cells
+-----------
+
+The block carries spare cells so that a logic fix found after tape-out can be made in the metal and via layers alone, without new base masks. They sit in banks spread over the core and take no part in the function: every input is held by a tie cell, every output is open, and the layout flow keeps them out of the clock tree, resizing, buffering and removal.
+
+Each bank holds the cells that a small logic change needs, in the masters that the logic itself uses where it has one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per bank
+     - used for
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - a polarity fix, or a second stage of drive
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - hold delay on a fix path, or drive on a long fix net
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the terms of most fixes
+   * - AND, OR
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - a missed term in an enable or a condition
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare or a parity
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - a choice between the old value and the fixed one
+   * - AOI, OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - two levels of logic in one cell
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a flag or a delay stage, with the asynchronous active-low reset of the logic's flops
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - the clock of the bank's spare flops
+   * - clock buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - a split of a full clock net, as the tree's trunk buffer
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     - left unconnected, for a long fix net
+   * - tie
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6 and 1
+     - every spare input, at most 8 on a tie
+
+A bank is 28 cells and 379 um2. Spare names start with ``spare_``, then the bank and the kind, so ``spare_b17_nand2_1`` is the second NAND of bank 17 and ``spare_b17_flop_0`` its first flop. Ties are ``spare_b17_tielo_N`` and ``spare_b17_tiehi_N`` on nets ``spare_b17_lo_N`` and ``spare_b17_hi_N``, with the flops' inputs on ties of their own. The flops' ``RESET_B`` is tied high and every other input low, ``CLK`` included. The diodes stay unconnected because a metal-only fix cannot place a new one, and a fix net of a few hundred microns to a spare input can break the antenna ratio.
+
+The banks are placed after global placement, when the registers have their places. The core is cut into 200 um squares, and every square that holds registers gets one bank, at the register nearest the centre of that square's registers. A bank is then added at the register furthest from any bank until every register lies within 150 um of one, so that every unit, the lanes, the fitter and the solver included, has spares within reach. On this layout the squares alone give 67 banks and the worst distance is 143.8 um at global placement, so no bank is added. The budget follows from this plan: 67 banks of 28 cells are 1,876 cells and 25,407 um2, 0.69% of the core. A fix of the kind that a late finding needs (a missed term in an enable, an inverted condition, a flag held a cycle longer) takes two to six gates and one or two flops in one place, and a bank holds that. A larger fix draws on the neighbouring banks, about 200 um apart.
+
+A spare flop never joins a clock net of the tree directly. The tree's nets are built to the kit's fanout limit of 8, so a ninth load fails the electrical check, and a net below another unit's root gate or below a register-level gate stops whenever that gate shuts. A fix therefore clocks its spare flops from the bank's spare clock gate, whose ``CLK`` joins a clock net with fewer than 8 loads below the root that clocks the registers the fix works with: one unit's root gate, or the ungated tree of ``pix_clk`` or ``hclk``. Its ``GATE`` takes the fix's enable, or the bank's tie-high net (``spare_bN_hi_M``) for a clock that always runs, and ``SCE`` stays low. Where a root has no such net near the bank, because its nets are all trunk or full, the spare gate takes the ungated ``pix_clk`` tree and the enable of that unit's root gate (the net on the root gate's ``GATE`` pin), so the spare flops run exactly when the unit does. The integration notes' spare map names, for each bank, the nearest such net of the root with the most registers within reach and of both ungated trees, and ``make spare_map`` lists every root for every bank. Where no net of the right root has a free load within reach, the bank's clock buffer splits the nearest full one: it takes two of the net's loads, and the net drives the buffer in their place, so the net keeps 7 loads and the buffer drives the two loads and the spare gate. A spare flop's ``RESET_B`` leaves its tie for the reset net of the registers that the fix works with, at a net with fewer than 8 loads, in the same way.
+
+The spare clock gate delays the spare flops' clock by about 0.09 ns at the fast corners and 0.18 ns at the slow ones (at 4 fF), and a split moves its two loads later by the buffer's 0.06 to 0.12 ns. So a path into a spare flop needs about 0.09 ns more of its own delay for hold than a path into a flop on the tree, and each spare buffer on the path adds about 0.06 ns at the fast corners. A path out of a spare flop gains that much hold and loses about 0.2 ns of setup at the aged slow corner. The fix's own sign-off run holds every path to the same limits at all five corners, hold at fast aged included.
+
+The spare flops stay outside the scan chains, with ``SCE`` and ``SCD`` tied low. The scan swap, the stitching, the chain check of the scan shift run and the floorplan check know them by the prefix ``spare_``, leave them out and report them apart. Full scan therefore covers the logic's flops, and the 134 spare flops are not scanned. A fix that uses a spare flop leaves the chain table as it is, and the faults of that flop go untested by scan. Linking it into a chain would change a chain's length and order, so such a fix must state that and update the chain table in the integration notes.
+
+A metal-only fix may change Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them (Via1 to Via4, TopVia1 and TopVia2), outside the cells' own shapes. It may not change any layer below Metal1 (the wells, Activ, GatPoly, the implants and the contacts), the cells' own Metal1, or the place and orientation of any cell, so the spares are used where they stand.

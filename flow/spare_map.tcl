@@ -80,6 +80,7 @@ foreach inst [$block getInsts] {
 }
 
 set leaves {}
+set full_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
     continue
@@ -96,13 +97,24 @@ foreach net [$block getNets] {
   }
   if {[llength $loads] > 0 && [llength $loads] < $fanout_limit} {
     lappend leaves [list $net $root $loads]
+  } elseif {[llength $loads] > 0} {
+    lappend full_nets [list $net $root $loads]
   }
 }
 
+# The nearest net of a root with a free load, or else the nearest full one, which a fix splits
 proc nearest_leaf {x y root} {
+  set best [nearest_net $::leaves $x $y $root]
+  if {$best eq {}} {
+    set best [nearest_net $::full_nets $x $y $root]
+  }
+  return $best
+}
+
+proc nearest_net {nets x y root} {
   set best {}
   set best_distance Inf
-  foreach leaf $::leaves {
+  foreach leaf $nets {
     lassign $leaf net leaf_root loads
     if {$leaf_root ne $root} {
       continue
@@ -214,7 +226,7 @@ foreach bank [lsort [dict keys $banks]] {
   foreach root [lsort -unique [concat [dict keys $near] [list pix_clk hclk]]] {
     set leaf [nearest_leaf $x $y $root]
     if {$leaf eq {}} {
-      puts $detail [format "  %-22s no clock net with a free load" $root]
+      puts $detail [format "  %-22s no clock net" $root]
     } else {
       puts $detail [format "  %-22s %-40s %d loads %7.1f um" $root [lindex $leaf 0] [lindex $leaf 1] \
         [microns [lindex $leaf 2]]]
@@ -242,9 +254,10 @@ puts [format "Worst distance from a register to the centre of its nearest bank: 
 # The map, as a table for the integration notes
 proc leaf_text {leaf} {
   if {$leaf eq {}} {
-    return "none"
+    return "none, so the ungated tree with the root gate's enable"
   }
-  return [format "``%s`` (%d), %.0f um" [lindex $leaf 0] [lindex $leaf 1] [microns [lindex $leaf 2]]]
+  set split [expr {[lindex $leaf 1] >= $::fanout_limit ? ", to split" : ""}]
+  return [format "``%s`` (%d%s), %.0f um" [lindex $leaf 0] [lindex $leaf 1] $split [microns [lindex $leaf 2]]]
 }
 
 set map [open [file join $stage_dir spare_map.rst] w]
@@ -254,7 +267,7 @@ puts $map ".. list-table::"
 puts $map "   :header-rows: 1"
 puts $map ""
 foreach title {bank "x, y (um)" cells "clock root with most registers within reach" \
-    "its nearest clock net with a free load (loads), distance" "nearest on the ungated pix_clk tree" \
+    "its nearest clock net with a free load, or a full one to split (loads), distance" "nearest on the ungated pix_clk tree" \
     "nearest on the ungated hclk tree"} {
   puts $map [format "   %s %s" [expr {$title eq "bank" ? "* -" : "  -"}] $title]
 }
@@ -269,4 +282,4 @@ foreach row $rows {
   puts $map [format "     - %s" [leaf_text $hclk_leaf]]
 }
 close $map
-puts "Spare map: [dict size $banks] banks, [llength $leaves] clock nets with a free load"
+puts "Spare map: [dict size $banks] banks, [llength $leaves] clock nets with a free load, [llength $full_nets] full"
