@@ -91,21 +91,26 @@ views: gds $(AGED_LIBS)
 	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
 	  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).pins
 
-# Aged views against the routed block's timing at the same corners, in a session like sign-off's.
-# A second session reads the aged libraries in place of the aged derate.
+# Timing views against the routed block at the same corners. The block is timed as sign-off times it and,
+# at an aged corner, with the aged libraries in place of the aged derate. A third session times a parent
+# that holds the view alone, with sign-off's port drivers and loads.
 VIEWS_COMPARE_DIR := build/views_compare
+VIEWS_COMPARE_CORNERS ?= $(AGED_CORNERS)
 
 .PHONY: views_compare
 views_compare: views
 	@mkdir -p $(VIEWS_COMPARE_DIR)
-	@for corner in $(AGED_CORNERS); do for libraries in fresh aged; do \
-	  run=$(VIEWS_COMPARE_DIR)/$${corner}_$$libraries; \
-	  COMPARE_CORNER=$$corner COMPARE_LIBRARIES=$$libraries COMPARE_OUTPUT=$$run.txt \
-	    sta -no_splash -threads $(THREADS) -exit scripts/views_compare.tcl > $$run.log 2>&1 \
-	    || { tail -n 20 $$run.log; exit 1; }; \
-	done; done
-	python3 scripts/views_compare.py --views $(VIEWS) --design $(DESIGN) --runs $(VIEWS_COMPARE_DIR) \
-	  --corners $(AGED_CORNERS) --output $(VIEWS_COMPARE_DIR)/table.rst
+	@for corner in $(VIEWS_COMPARE_CORNERS); do \
+	  sessions="signoff view"; [[ $$corner == *_aged ]] && sessions="signoff aged view"; \
+	  for session in $$sessions; do \
+	    run=$(VIEWS_COMPARE_DIR)/$${corner}_$$session; \
+	    COMPARE_CORNER=$$corner COMPARE_SESSION=$$session COMPARE_VIEW=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	      COMPARE_OUTPUT=$$run.txt sta -no_splash -threads $(THREADS) -exit scripts/views_compare.tcl > $$run.log 2>&1 \
+	      || { tail -n 20 $$run.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/views_compare.py --runs $(VIEWS_COMPARE_DIR) --corners $(VIEWS_COMPARE_CORNERS) \
+	  --output $(VIEWS_COMPARE_DIR)/table.rst
 
 # Every view read back once by the tool that a parent team uses for it. VIEW_DIR may name a copy.
 VIEW_DIR ?= $(VIEWS)

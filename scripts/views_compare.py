@@ -1,187 +1,134 @@
 #!/usr/bin/env python3
-"""Table of the aged timing views against the routed block's own port timing at the same corners."""
+"""Tables of the timing views, as a parent times them, against the routed block's own port timing."""
 
 import argparse
-import bisect
-import re
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-import grade_kit  # noqa: E402
-
-OUTPUT_LOAD_PF = 0.020
-TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising_edge"}
-ARC_NAMES = {"setup": "setup, readout input", "output": "clock to output, merged output",
-             "hold": "hold, AHB input"}
-PORT_GROUPS = {"setup": "rd_", "output": "px_", "hold": "h"}
-
-# The model writer keeps the constraints' derates on checks and drops them on delays
-MATCHING_SESSION = {"setup": "constrained", "hold": "constrained", "output": "underated"}
+# Port groups in table order: name, direction, name prefixes
+GROUPS = [
+    ("readout inputs", "input", ("rd_",)),
+    ("AHB inputs", "input", ("h",)),
+    ("merged outputs", "output", ("px_",)),
+    ("AHB outputs", "output", ("h",)),
+    ("scan ports", None, ("scan_",)),
+    ("other ports", None, ("",)),
+]
 
 
-def read_runs(path):
-    """{label: {(check, port): fields}} and {label: {max|min: worst slack}} of one session."""
+def read_session(path):
+    """{(check, port): fields} and {max|min: worst slack} of one session."""
     values = {}
     worst = {}
     for line in path.read_text().splitlines():
         fields = line.split()
-        if len(fields) == 4 and fields[1] == "worst_slack":
-            worst.setdefault(fields[0], {})[fields[2]] = float(fields[3])
+        if len(fields) == 3 and fields[0] == "worst_slack":
+            worst[fields[1]] = float(fields[2])
         elif len(fields) == 9:
-            label, check, port, value, slack, clock, clock_slew, rise_slew, fall_slew = fields
-            values.setdefault(label, {})[(check, port)] = {
-                "value": float(value), "slack": float(slack), "clock": clock,
-                "clock_slew": float(clock_slew), "slews": {"rise": float(rise_slew), "fall": float(fall_slew)}}
+            check, direction, port, value, slack, clock, clock_slew, rise_slew, fall_slew = fields
+            values[(check, port)] = {"direction": direction, "value": float(value), "slack": float(slack),
+                                     "clock": clock, "clock_slew": float(clock_slew),
+                                     "slews": (float(rise_slew), float(fall_slew))}
         elif fields:
             raise ValueError(f"{path}: cannot read '{line}'")
+    if not values or set(worst) != {"max", "min"}:
+        raise ValueError(f"{path}: no port values or no worst slacks")
     return values, worst
 
 
-def numbers(text):
-    quoted = "".join(re.findall(r'"[^"]*"', text))
-    return [float(value) for value in re.findall(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?", quoted)]
+def group_of(port, direction):
+    for name, group_direction, prefixes in GROUPS:
+        if group_direction in (None, direction) and port.startswith(prefixes):
+            return name
+    raise ValueError(f"{port} is in no group")
 
 
-def statement_numbers(group, name):
-    for item in group.items:
-        if isinstance(item, grade_kit.Statement) and re.match(rf"{name}\s*\(", grade_kit.significant(item.raw)):
-            return numbers(item.raw)
-    return None
+def slack_gain(check, direction, view, block):
+    """Slack that the view gives the parent beyond the block's own, in ns: a positive figure is optimistic.
+    A larger setup or hold value and a later output take slack, except an early output for hold."""
+    if check == "hold" and direction == "output":
+        return view - block
+    return block - view
 
 
-def interpolate(axis, value):
-    """Index below and weight, with linear extrapolation past either end."""
-    if len(axis) == 1:
-        return 0, 0.0
-    index = min(max(bisect.bisect_right(axis, value) - 1, 0), len(axis) - 2)
-    return index, (value - axis[index]) / (axis[index + 1] - axis[index])
-
-
-def table_value(table, templates, point):
-    """A table's value at point, a dict of Liberty axis variables."""
-    template = templates[table.name]
-    variables = [template.attribute(f"variable_{number}").value for number in (1, 2)
-                 if template.attribute(f"variable_{number}") is not None]
-    axes = []
-    for number, variable in enumerate(variables, 1):
-        axis = statement_numbers(table, f"index_{number}") or statement_numbers(template, f"index_{number}")
-        axes.append((axis, point[variable]))
-    values = statement_numbers(table, "values")
-    if not axes:
-        return values[0]
-    first, first_weight = interpolate(*axes[0])
-    if len(axes) == 1:
-        return values[first] + first_weight * (values[first + 1] - values[first])
-    second, second_weight = interpolate(*axes[1])
-    columns = len(axes[1][0])
-
-    def at(row, column):
-        return values[row * columns + column]
-
-    low = at(first, second) + second_weight * (at(first, second + 1) - at(first, second))
-    high = at(first + 1, second) + second_weight * (at(first + 1, second + 1) - at(first + 1, second))
-    return low + first_weight * (high - low)
-
-
-def view_value(library, templates, check, port, block):
-    """The view's late value for a port at the slews and load that the block session saw."""
-    cell = library.groups("cell")[0]
-    pin = next((pin for pin, _ in grade_kit.pin_groups(cell) if pin.name == port), None)
-    if pin is None:
-        raise ValueError(f"{port} is not in the view")
-    found = []
-    for timing in pin.groups("timing"):
-        if (timing.attribute("timing_type").value != TIMING_TYPES[check]
-                or timing.attribute("related_pin").value != block["clock"]
-                or timing.attribute("sdf_cond") is not None):
-            continue
-        for table in timing.groups("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
-            edge = "rise" if "rise" in table.kind else "fall"
-            point = {"related_pin_transition": block["clock_slew"], "input_net_transition": block["clock_slew"],
-                     "constrained_pin_transition": block["slews"][edge],
-                     "total_output_net_capacitance": OUTPUT_LOAD_PF}
-            found.append(table_value(table, templates, point))
-    if not found:
-        raise ValueError(f"no {TIMING_TYPES[check]} arc of {port} to {block['clock']} in the view")
-    return max(found)
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", type=Path, required=True)
-    parser.add_argument("--design", required=True)
     parser.add_argument("--runs", type=Path, required=True, help="folder of the timing sessions' values")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
 
-    rows = []
-    spreads = []
-    slacks = []
+    spread_rows = []
+    worst_rows = []
+    slack_rows = []
     for corner in args.corners:
-        signoff, signoff_worst = read_runs(args.runs / f"{corner}_fresh.txt")
-        aged, aged_worst = read_runs(args.runs / f"{corner}_aged.txt")
-        root = grade_kit.parse_liberty((args.views / f"{args.design}_{corner}.lib").read_text())
-        library = grade_kit.library_of(root)
-        templates = {template.name: template for template in library.groups("lu_table_template")}
-        slacks.append((corner, signoff_worst["constrained"], aged_worst["constrained"]))
+        signoff, signoff_worst = read_session(args.runs / f"{corner}_signoff.txt")
+        view, _ = read_session(args.runs / f"{corner}_view.txt")
+        aged_path = args.runs / f"{corner}_aged.txt"
+        if aged_path.exists():
+            block, block_worst = read_session(aged_path)
+            slack_rows.append([f"``{corner}``", f"{signoff_worst['max']:.3f}", f"{block_worst['max']:.3f}",
+                               f"{signoff_worst['min']:.3f}", f"{block_worst['min']:.3f}"])
+        else:
+            block = signoff
 
-        for check in ("setup", "output", "hold"):
-            ports = [key[1] for key in signoff["constrained"]
-                     if key[0] == check and key[1].startswith(PORT_GROUPS[check])]
-            if not ports:
-                raise ValueError(f"{corner}: no {check} value of any {PORT_GROUPS[check]}* port")
-            matching = aged[MATCHING_SESSION[check]]
-            differences = []
-            for port in ports:
-                block = matching[(check, port)]
-                differences.append(view_value(library, templates, check, port, block) - block["value"])
-            spreads.append((corner, check, len(ports), min(differences), max(differences)))
+        missing = sorted(set(block) - set(view))
+        if missing:
+            raise ValueError(f"{corner}: the view has no {missing[0][0]} value at {missing[0][1]}"
+                             f" ({len(missing)} missing)")
 
-            port = min(ports, key=lambda name: signoff["constrained"][(check, name)]["slack"])
-            view = view_value(library, templates, check, port, matching[(check, port)])
-            rows.append((corner, ARC_NAMES[check], port, view, aged["underated"][(check, port)]["value"],
-                         aged["constrained"][(check, port)]["value"], signoff["constrained"][(check, port)]["value"]))
+        groups = {}
+        for (check, port), fields in block.items():
+            group = group_of(port, fields["direction"])
+            gain = slack_gain(check, fields["direction"], view[(check, port)]["value"], fields["value"])
+            groups.setdefault((group, check), []).append((gain, port))
 
-    lines = [
-        f"Written by scripts/views_compare.py from the views in {args.views} and the sessions in {args.runs}.",
-        "Values in ns, the worst port of each group by sign-off slack, the view at the session's port slews",
-        f"and {OUTPUT_LOAD_PF * 1000:g} fF.",
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - corner",
-        "     - arc",
-        "     - port",
-        "     - view",
-        "     - block, aged libraries, no derate",
-        "     - block, aged libraries, OCV",
-        "     - block, sign-off session",
-        "     - sign-off minus view",
-    ]
-    for corner, arc, port, view, underated, constrained, signoff in rows:
-        lines += [f"   * - ``{corner}``", f"     - {arc}", f"     - ``{port}``", f"     - {view:.3f}",
-                  f"     - {underated:.3f}", f"     - {constrained:.3f}", f"     - {signoff:.3f}",
-                  f"     - {signoff - view:+.3f}"]
-    lines += ["", "View minus the block with the aged libraries, with OCV for checks and without for delays,",
-              "over every port of the group:", "",
-              ".. list-table::", "   :header-rows: 1", "", "   * - corner", "     - arc", "     - ports",
-              "     - least", "     - most"]
-    for corner, check, count, least, most in spreads:
-        lines += [f"   * - ``{corner}``", f"     - {ARC_NAMES[check]}", f"     - {count}",
-                  f"     - {least:+.3f}", f"     - {most:+.3f}"]
-    lines += ["", "Worst slack of the whole block, setup and hold, with the aged derate and with the aged libraries:", "",
-              ".. list-table::", "   :header-rows: 1", "", "   * - corner", "     - derate, setup",
-              "     - libraries, setup", "     - derate, hold", "     - libraries, hold"]
-    for corner, derate, libraries in slacks:
-        lines += [f"   * - ``{corner}``", f"     - {derate['max']:.3f}", f"     - {libraries['max']:.3f}",
-                  f"     - {derate['min']:.3f}", f"     - {libraries['min']:.3f}"]
-    args.output.write_text("\n".join(lines) + "\n")
+        for name, _, _ in GROUPS:
+            for check in ("setup", "hold"):
+                gains = sorted(groups.get((name, check), []))
+                if not gains:
+                    continue
+                least, most = gains[0], gains[-1]
+                spread_rows.append([f"``{corner}``", name, check, str(len(gains)),
+                                    f"{least[0] * 1000:+.1f} (``{least[1]}``)",
+                                    f"{most[0] * 1000:+.1f} (``{most[1]}``)"])
+                port = min((port for _, port in gains), key=lambda port: signoff[(check, port)]["slack"])
+                worst_rows.append([f"``{corner}``", name, check, f"``{port}``",
+                                   f"{view[(check, port)]['value']:.4f}", f"{block[(check, port)]['value']:.4f}",
+                                   f"{signoff[(check, port)]['value']:.4f}"])
+
+    lines = [f"Written by scripts/views_compare.py from the sessions in {args.runs}.", "",
+             "Slack that each view gives a parent beyond the block's own, over every port of a group, in ps.",
+             "A positive figure is optimistic. The parent drives the view's inputs with sign-off's driver and",
+             "loads its outputs as sign-off does, under the OCV alone, and the block is timed with the aged",
+             "libraries at an aged corner. Setup of an output is its late clock to output, and hold its early one.",
+             ""]
+    lines += list_table(["corner", "ports", "check", "ports timed", "least", "most"], spread_rows)
+    lines += ["Values of the port with the least sign-off slack in each group, in ns: setup and hold from the",
+              "input's delay against the clock's, clock to output from the launching edge.", ""]
+    lines += list_table(["corner", "ports", "check", "port", "view in the parent", "block", "block, sign-off session"],
+                        worst_rows)
+    if slack_rows:
+        lines += ["Worst slack of the whole block, setup and hold, with the aged derate and with the aged libraries:",
+                  ""]
+        lines += list_table(["corner", "derate, setup", "libraries, setup", "derate, hold", "libraries, hold"],
+                            slack_rows)
+    args.output.write_text("\n".join(lines))
     print("\n".join(lines))
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"VIEWS COMPARE ERROR: {error}")
+        sys.exit(2)
