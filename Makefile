@@ -336,11 +336,12 @@ trunk_layers:
 	  --clocks $(TRUNK_CLOCKS)
 
 # Whole sign-off of a clean build, with the project's own scripts on the final netlist
-signoff: gds
+# The views come first, because sign-off holds the committed ones against them. Their target also
+# runs the power step on the final netlist, so it is not repeated here.
+signoff: views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory four_state NETLIST=$(FINAL)/$(DESIGN).v
-	$(MAKE) --no-print-directory power NETLIST=$(FINAL)/$(DESIGN).v SPEF=$(FINAL)/$(DESIGN).spef
 	$(MAKE) --no-print-directory trunk_layers DEF=$(FINAL)/$(DESIGN).def
 
 tool_versions:

@@ -91,6 +91,16 @@ views: gds $(AGED_LIBS)
 	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \
 	  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN).pins
 
+# Committed copies of the small views, which sign-off's rebuilt check holds against the ones just built.
+# The GDS, netlist and SPEF stay out of the repository, since make views writes them again from the layout.
+COMMITTED_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN).pins
+
+.PHONY: views_commit
+views_commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
 # Timing views against the routed block at the same corners. The block is timed as sign-off times it and,
 # at an aged corner, with the aged libraries in place of the aged derate. A third session times a parent
 # that holds the view alone, with sign-off's port drivers and loads.
