@@ -107,3 +107,41 @@ reason = "the status word is held from its capture until the fabric side has tak
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
 reason = "only word transfers are supported, so the byte address bits are not read; a register slave answers sequential and non-sequential transfers alike, and burst type, protection and locking do not change its answer"
+
+# Hand-off views
+# make views_commit copies the small views into views/, and make signoff writes them again before it runs
+[[rebuilt]]
+committed = "views/hdr_merge_slow_1p08V_125C.lib"
+built = "$build/views/hdr_merge_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/hdr_merge_slow_1p08V_125C_aged.lib"
+built = "$build/views/hdr_merge_slow_1p08V_125C_aged.lib"
+
+[[rebuilt]]
+committed = "views/hdr_merge_typ_1p20V_25C.lib"
+built = "$build/views/hdr_merge_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/hdr_merge_fast_1p32V_m40C.lib"
+built = "$build/views/hdr_merge_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/hdr_merge_fast_1p32V_m40C_aged.lib"
+built = "$build/views/hdr_merge_fast_1p32V_m40C_aged.lib"
+
+[[rebuilt]]
+committed = "views/hdr_merge.lef"
+built = "$build/views/hdr_merge.lef"
+
+[[rebuilt]]
+committed = "views/hdr_merge_func.sdc"
+built = "$build/views/hdr_merge_func.sdc"
+
+[[rebuilt]]
+committed = "views/hdr_merge_shift.sdc"
+built = "$build/views/hdr_merge_shift.sdc"
+
+[[rebuilt]]
+committed = "views/hdr_merge.pins"
+built = "$build/views/hdr_merge.pins"
