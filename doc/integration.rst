@@ -185,7 +185,7 @@ The chip's fill may go anywhere inside the block at the kit's fill spacing from 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/hdr_merge/views/``, and ``make views_check`` reads each of them back once: the timer reads every Liberty under a top built from the LEF pins and both SDC files with the netlist and SPEF, OpenROAD reads the LEF, KLayout opens the GDS and finds the top cell and the three SRAM cells, and the pin order file is matched against the LEF's pins. The power reports are not read by any tool, and no parent floorplan or parent timing has been built with the views.
+``make views`` writes the views of the routed block into ``build/hdr_merge/views/``, and ``make views_check`` reads each of them back once: the timer reads every Liberty under a top built from the LEF pins and both SDC files with the netlist and SPEF, OpenROAD reads the LEF, KLayout opens the GDS and finds the top cell and the three SRAM cells, and the pin order file is matched against the LEF's pins. The power reports are not read by any tool, and no parent floorplan has been built with the views.
 
 .. list-table::
    :header-rows: 1
@@ -193,31 +193,80 @@ Hand-off views
    * - file
      - contents
      - written from
+     - committed
    * - ``hdr_merge.gds``
      - layout, with the cell and SRAM layouts merged in
      - the routed DEF and the kit's cell and SRAM GDS
+     - no
    * - ``hdr_merge.lef``
      - abstract with pins, antenna figures and obstructions
      - the final database
+     - yes
    * - ``hdr_merge_CORNER.lib``
      - timing view in the func mode at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
      - the final database, its SPEF and the func constraints, with that corner's graded libraries alone
+     - yes
    * - ``hdr_merge_slow_1p08V_125C_aged.lib``, ``hdr_merge_fast_1p32V_m40C_aged.lib``
      - timing views at the two aged corners
      - as above, with the kit step's aged libraries for late timing and the fresh ones for early timing
+     - yes
    * - ``hdr_merge.v``, ``hdr_merge.spef``
      - routed netlist and its parasitics from the router's extraction
      - the final stage
+     - no
    * - ``hdr_merge_func.sdc``, ``hdr_merge_shift.sdc``
      - constraints of each mode as the timer holds them after the clock tree
      - the typical-corner sessions
+     - yes
    * - ``hdr_merge.pins``
      - pin order, edge by edge (``#N``, ``#S``, ``#W``), with each pin's layer and location
      - the routed DEF
+     - yes
    * - ``hdr_merge_power_idle.rpt``, ``hdr_merge_power_full.rpt``
      - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
      - ``make power`` on the routed netlist and SPEF
+     - no
 
-Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The views leave out the input driving cell, since the top level's own drivers come in front of them. The kit ships SRAM fast views at ``fast_1p32V_m55C`` only, and these serve both fast corners in the block and in its views.
+Committed views
+~~~~~~~~~~~~~~~
 
-The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by 39 ps on setup and 81 ps on hold at ``slow_1p08V_125C_aged`` (run views-1). Port budgets in the views count from the mean clock arrival at the registers, as above.
+The small views of the released layout are committed in ``views/`` at the top of the repository, so that the top level can take them from a checkout. Each file begins with a comment that says it is generated and by what (``make views`` with ``flow/views.tcl``, or ``scripts/pin_order.py`` for the pin order), and the generator writes that line itself, so the committed and the built copies are the same files. ``make views_commit`` writes the views and copies them into ``views/``, and is how they are renewed after a new layout.
+
+Sign-off's rebuilt check holds each committed file against the one just built in ``build/hdr_merge/views/``. Liberty figures may differ by 1% or 0.5 ps, and every other file must be equal. ``make signoff`` therefore writes the views before it runs sign-off. No date, absolute path or tool version is written into these files, and two runs of ``make views`` on the same layout gave byte-identical files (run views-2).
+
+The GDS, the routed netlist and the SPEF are not committed, because they are large and follow from the layout. ``make views`` in a checkout of the commit builds the layout from the RTL and writes them into ``build/hdr_merge/views/`` beside the other views. The stages run at a pinned thread count so that a layout repeats, and in run views-2 the clock tree, routing and final stages, run again on the release placement, gave the same routed DEF, netlist and SPEF byte for byte. The GDS differs from one build to the next only in the times stamped into its library and cell headers.
+
+Timing views in the parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing view is written in a session with only its corner's libraries loaded, because with several corners loaded a fast view takes clock-to-output delays of the slow one and would hide hold misses at the top. The kit ships SRAM fast views at ``fast_1p32V_m55C`` only, and these serve both fast corners in the block and in its views.
+
+The views leave out the input driving cell, since the top level's own drivers come in front of them. Every arc starts at a pin of the block, and the top level's timer counts the rest: its own driver into the capacitance that the view gives each input pin (10.2 fF on ``pix_clk``, up to 113 fF on the longest ``hwdata`` nets), and the view's output pin capacitance (1.4 fF on ``px_*``, the wire inside the block) on top of its own load. A parent timed so reads the merged outputs up to 7.4 ps slower than the block and at most 0.2 ps faster. Runs views-1 and release-1 left sign-off's clock driver out of the comparison and read the output tables at the load alone, and so saw the merged outputs 19 to 20 ps faster than the block. At ``slow_1p08V_125C_aged`` 14 ps of that were the driver and 6 ps the pin capacitance (run views-2).
+
+The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
+
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners (run views-2). Setup of an output is its late clock to output, and hold its early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+   * - readout inputs
+     - 0.4 ps
+     - 0.2 ps
+   * - AHB inputs
+     - 0.7 ps
+     - 17.6 ps (``hwdata[17]``, ``slow_1p08V_125C``)
+   * - merged outputs
+     - 0.2 ps
+     - 0.6 ps
+   * - AHB outputs
+     - none
+     - 0.7 ps
+   * - scan ports
+     - 0.5 ps
+     - 0.7 ps
+
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on the twelve ``hwdata`` inputs whose first gate sits far from the pin, on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than it. On ``hwdata[17]`` the data thus reaches its register about 18 ps later in the parent than in the block. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere the views are within 1 ps of the block, and no other margin is needed.
