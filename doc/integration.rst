@@ -269,4 +269,4 @@ The model writer drops a derate on delay arcs but keeps it on setup and hold che
      - 0.5 ps
      - 0.7 ps
 
-The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on the twelve ``hwdata`` inputs whose first gate sits far from the pin, on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than it. On ``hwdata[17]`` the data thus reaches its register about 18 ps later in the parent than in the block. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere the views are within 1 ps of the block, and no other margin is needed.
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` the data thus reaches its register about 18 ps later in the parent than in the block. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.

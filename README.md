@@ -42,7 +42,7 @@ The design is one flat level, so flat timing across a hierarchy does not apply, 
 
 ## Release 1.0
 
-Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit, and the commits after it change only notes and run records. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst).
+Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst). The commits after it change notes and run records, the views' comparison, the first line of each view and the order of `make signoff`, and they commit the release layout's small views ([runs/2026-12-21-views-2.rst](runs/2026-12-21-views-2.rst)).
 
 Closed at this release: timing in both modes at all five corners, DRC and LVS, the electrical and clock checks, IR drop, idle power, register-level clock gating, the trunk layers, scan shift through every chain, the four-state runs, equivalence, and the hand-off views at all five corners, each read back once.
 
@@ -53,9 +53,10 @@ The views are built from a checkout by
     make signoff        # or: make final gds
     make views          # GDS, LEF, five timing views, netlist, SPEF, SDC, pin order, power reports
     make views_check    # each view read back once
-    make views_compare  # the aged views against the block's own timing
+    make views_compare  # each aged view, timed in a parent, against the block's own timing
+    make views_commit   # the small views copied into views/
 
-and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
+and land in `build/hdr_merge/views/`. The timing views, the LEF, both SDC files and the pin order are also committed in [views/](views/), and sign-off's rebuilt check holds them to the ones just built. The integration notes describe each file, how the top level uses it and the hold margin it must add at the AHB inputs.
 
 ## Building and testing
 
@@ -65,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through scan stitching, the floorplan check, the scan shift simulation, equivalence of the stitched netlist with the RTL and the early sign-off, and ends with a count of passed and failed steps. It takes about 9 minutes on 15 cores.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views at the three library corners and the two aged ones, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make views_compare` (the aged views against the block's own timing at the same corners), `make views_check` (every view read back by the tool that uses it, `VIEW_DIR=` another folder), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views at the three library corners and the two aged ones, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make views_compare` (each view timed in a parent against the block's own timing, at the aged corners or `VIEWS_COMPARE_CORNERS=`), `make views_commit` (the small views copied into `views/`), `make views_check` (every view read back by the tool that uses it, `VIEW_DIR=` another folder), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
@@ -83,5 +84,6 @@ The project needs the sign-off command `signoff` (its checks are the project's s
 | `scripts/` | kit grading, floorplan, trunk-layer and scan checks, power, GDS merge, pin order, comparison and read-back of the views |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `views/` | committed hand-off views of the released layout, written by `make views` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
