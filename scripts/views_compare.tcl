@@ -20,9 +20,9 @@ set aged [string match *_aged $corner]
 set fresh_corner [regsub {_aged$} $corner ""]
 
 # Sessions
-# signoff reads the fresh libraries with the aged derate, as sign-off does. aged reads the kit step's
-# aged copies for late timing in place of the derate, as the aged views were written. view times a
-# parent that holds only the view, with the cell libraries for its drivers.
+# signoff reads the fresh libraries, to which the constraints add the aged derate at an aged corner, as
+# in sign-off. aged reads the kit step's aged copies for late timing in place of the derate, as the aged
+# views were written. view times a parent that holds only the view, with the cell libraries for its drivers.
 switch $session {
   signoff {
     foreach library [corner_libraries $fresh_corner] {
