@@ -143,7 +143,14 @@ proc slews {port min_max} {
 
 # Setup and hold of an input: its data delay against the clock's, over the worst path to a register
 proc check_value {port path_delay} {
-  set path_end [lindex [find_timing_paths -from $port -path_delay $path_delay -sort_by_slack] 0]
+  # A path to an output has no capturing clock path, so the worst path to a register is taken
+  set path_end ""
+  foreach candidate [find_timing_paths -from $port -path_delay $path_delay -sort_by_slack -group_path_count 16] {
+    if {[$candidate target_clk_path] ne "NULL"} {
+      set path_end $candidate
+      break
+    }
+  }
   if {$path_end eq ""} {
     return ""
   }
