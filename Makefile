@@ -347,6 +347,7 @@ signoff: views
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory four_state NETLIST=$(FINAL)/$(DESIGN).v
 	$(MAKE) --no-print-directory trunk_layers DEF=$(FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory spare_map
 
 tool_versions:
 	@$(tool_versions)

@@ -22,32 +22,32 @@ Clocks
      - ``hclk`` mean arrival
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 2.146 ns
-     - 0.075 ns
-     - 1.283 ns
-     - 0.194 ns
+     - 2.479 ns
+     - 0.069 ns
+     - 1.139 ns
+     - 0.097 ns
    * - ``slow_1p08V_125C_aged``
-     - 2.207 ns
-     - 0.075 ns
-     - 1.320 ns
-     - 0.200 ns
+     - 2.552 ns
+     - 0.069 ns
+     - 1.171 ns
+     - 0.100 ns
    * - ``typ_1p20V_25C``
-     - 1.360 ns
-     - 0.065 ns
-     - 0.815 ns
-     - 0.136 ns
+     - 1.547 ns
+     - 0.051 ns
+     - 0.746 ns
+     - 0.054 ns
    * - ``fast_1p32V_m40C``
-     - 0.911 ns
-     - 0.064 ns
-     - 0.550 ns
-     - 0.103 ns
+     - 1.015 ns
+     - 0.045 ns
+     - 0.521 ns
+     - 0.025 ns
    * - ``fast_1p32V_m40C_aged``
-     - 0.934 ns
-     - 0.064 ns
-     - 0.565 ns
-     - 0.106 ns
+     - 1.042 ns
+     - 0.047 ns
+     - 0.534 ns
+     - 0.026 ns
 
-Over all 6,237 registers, sign-off's clock check gives a largest skew of 0.246 ns and a largest slew at a register clock pin of 133 ps (at ``typ_1p20V_25C``). The figures come from runs closure-1 and release-1, which gave the same values.
+Over all 6,237 registers, sign-off's clock check gives a largest skew of 0.249 ns and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``). The figures come from run spares-1, the layout of release 1.1. Its tree was built anew around the spare banks, with 698 buffers in place of 779, and ``pix_clk`` arrives 0.33 to 0.35 ns later at the slow corners than in release 1.0 (2.207 ns at ``slow_1p08V_125C_aged``) and ``hclk`` 0.14 to 0.15 ns earlier, so a top level balanced to release 1.0 must be balanced again.
 
 Resets
 ------

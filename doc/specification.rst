@@ -275,7 +275,7 @@ Size
 
 ``FIT_LANES`` is the parameter that moves size most. The plan estimated about 33,000 placed cells with two fit lanes, and the first full synthesis counted 85,120 cells (8,668 registers, 1.138 mm2 of standard cells). One fit lane costs about 6,700 cells, because it holds four products and two band tests, and IHP SG13G2 has no full-adder cell to build them from. Each merge lane needs eight multiplications (two gains, two ramps, two thresholds and the blend), about 10,600 cells as first written. ``FIT_LANES`` is therefore 1, the setting nearest the estimate, and a quarter of each zone's pixels are fitted. The function is otherwise unchanged.
 
-The planned size is the measured one. At RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis has since taken it to 55,322 synthesized cells (6,237 registers, as sign-off counts them) and 65,888 routed cells (run closure-1). The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
+The planned size is the measured one. At RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis has since taken it to 55,322 synthesized cells (6,237 registers, as sign-off counts them) and 65,888 routed cells (run closure-1). The spare cells of release 1.1 come after synthesis and add 1,876 cells, so the block routes as 67,834 cells (run spares-1). The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
 
 RTL freeze
 ----------

@@ -2,61 +2,72 @@
 
 `hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 115 MHz pixel clock. Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, closure-1](runs/hdr_merge_routed.png)
+![Routed layout, spares-1](runs/hdr_merge_routed.png)
 
-The picture is the routed layout of run closure-1 (commit a7e9c15), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same run coloured by unit.
+The picture is the routed layout of release 1.1 (run spares-1), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 67 banks of spare cells in blue.
 
 ## Targets and results
 
-Figures come from run release-1, `make signoff` from a clean checkout of the release commit a93886b, which gave SIGNOFF PASS. Run closure-1 (commit a7e9c15) gave the same 124 figures. Both are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-closure-1.rst](runs/2026-12-21-closure-1.rst) gives setup and hold for each mode and corner and the worst paths.
+Figures come from run spares-1, the whole sign-off of the release 1.1 layout, which gave SIGNOFF PASS, and the project's own scripts on the same build. Both are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-spares-1.rst](runs/2026-12-21-spares-1.rst) gives setup and hold for each mode and corner against release 1.0, and where each margin went.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.638 ns (func, `slow_1p08V_125C_aged`), TNS 0 | release-1 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.070 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | release-1 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 133 ps | release-1 |
-| clock insertion delay and skew | | 2.21 ns and 0.246 ns (`slow_1p08V_125C_aged`) | release-1 |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | release-1 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | release-1 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | release-1 bench |
-| static IR drop | 3% per rail | 0.055% (0.67 mV) | release-1 |
-| idle standard-cell power | at most 15% of full load | 11.8% (2.12 against 18.05 mW, typical) | release-1, `make power` |
-| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | release-1 |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 558 trunk nets, 0 um below Metal4 outside pin access | release-1, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | release-1 |
-| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 65,888 placed and routed | release-1 |
-| starting utilization | 53% | 51.01% (missed, open) | release-1 |
-| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | release-1 |
+| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.674 ns (func, `slow_1p08V_125C_aged`), TNS 0 | spares-1 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.072 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | spares-1 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 136 ps | spares-1 |
+| clock insertion delay and skew | | 2.55 ns and 0.249 ns (`slow_1p08V_125C_aged`) | spares-1 |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | spares-1 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | spares-1 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | spares-1 bench |
+| static IR drop | 3% per rail | 0.046% (0.55 mV) | spares-1 |
+| idle standard-cell power | at most 15% of full load | 11.7% (2.13 against 18.16 mW, typical), spares' leakage included | spares-1, `make power` |
+| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | spares-1 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 492 trunk nets, 0 um below Metal4 outside pin access | spares-1, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | spares-1 |
+| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 67,834 placed and routed (1,876 of them spares) | spares-1 |
+| spare cells | a bank within 150 um of every register | 67 banks of 28 cells, 25,407 um2, worst register 144.7 um from a bank | spares-1, `make spare_map` |
+| starting utilization | 53% | 51.01% (missed, open); spares add 0.69% after global placement | spares-1 |
+| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | spares-1 |
 
-The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The starting utilization misses its target because the outline was frozen for the netlist at RTL freeze (52.92%), and register-level clock gating has since taken about 9,800 cells out of the netlist. The locked outline goal holds the die, so the miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the floorplan check reports it as open.
+The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The starting utilization misses its target because the outline was frozen for the netlist at RTL freeze (52.92%), and register-level clock gating has since taken about 9,800 cells out of the netlist. The locked outline goal holds the die, so the miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the floorplan check reports it as open. The spares are placed after global placement and do not count toward that figure.
 
 ## Status
 
 RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um, now also a goal of the specification's limits (the specification's RTL freeze section says what a later RTL change needs).
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, and the hand-off views at all five corners (`make views`, read back by `make views_check`). `make signoff` from a clean checkout of the release commit (run release-1) gave SIGNOFF PASS, and the project's own scripts passed on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement and the floorplan check, which reports the one open item below. The design is signed off by that verdict.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, 67 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of the release 1.1 layout (run spares-1) gave SIGNOFF PASS, and the project's own scripts passed on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map and the floorplan check, which reports the one open item below. The design is signed off by that verdict.
 
-Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill.
+Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 18 ps of optimism on AHB input hold, which the integration notes ask the top level to add as margin.
 
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels inside the block. The integration notes give the chip's grid its share.
 
+## Release 1.1
+
+Release 1.1 is the base-layer revision that adds spare cells, so that a logic fix found after tape-out can be made in the metal and via layers alone. What changed since 1.0:
+
+- 67 banks of spare cells placed after global placement, held from the tree, resizing, buffering and removal, with the plan in the specification and the spare map in the integration notes. The RTL and the constraints are unchanged.
+- The scan swap, stitching, chain check and floorplan check know the spare flops by their prefix and leave them out of the chains. Full scan covers the logic's 6,237 flops, and the 134 spare flops are not scanned.
+- Each layout stage follows the database of the stage before, not its DEF, because the DEF does not carry the flags that hold the spares.
+- The small hand-off views (LEF, five timing views, both SDCs, the pin order) are committed in `views/`, and every whole sign-off run proves them equal to the ones just built.
+- Both view findings of release 1.0 were traced (run views-2). The merged outputs' arcs were never optimistic: the old comparison counted the clock port's driver in the block and not in the view. The AHB inputs' hold is optimistic by up to 18 ps on the long `hwdata` port nets, because a view times a port's wire from an ideal edge, and the integration notes ask the top level for that margin.
+- The GDS is written with zero dates, so a clean rebuild of the release commit gives the same DEF and GDS (run repro-1).
+- The design review record has the five findings of the spare-cell review.
+
+Still open: the starting utilization and the mutant margin, as above.
+
 ## Release 1.0
 
-Release 1.0 is commit a93886b (tag `v1.0`). Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. CI passed on the release commit. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst). The commits after it change notes and run records, the views' comparison, the first line of each view and the order of `make signoff`, and they commit the release layout's small views ([runs/2026-12-21-views-2.rst](runs/2026-12-21-views-2.rst)).
-
-Closed at this release: timing in both modes at all five corners, DRC and LVS, the electrical and clock checks, IR drop, idle power, register-level clock gating, the trunk layers, scan shift through every chain, the four-state runs, equivalence, and the hand-off views at all five corners, each read back once.
-
-Open at this release, with figure and cause above: the starting utilization (51.01% against 53%, listed in [signoff/pending](signoff/pending)), and the mutant score's margin (27 of 30 against a bar of 85%, with each survivor's reason in [tb/README.rst](tb/README.rst)). No metal fill is drawn, and the chip's fill has to bring every metal layer over the block to the kit's minimum density.
+Release 1.0 is commit a93886b (tag `v1.0`) and stays buildable from that commit. Run release-1 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build. The record is [runs/2026-12-21-release-1.rst](runs/2026-12-21-release-1.rst).
 
 The views are built from a checkout by
 
     make signoff        # or: make final gds
     make views          # GDS, LEF, five timing views, netlist, SPEF, SDC, pin order, power reports
     make views_check    # each view read back once
-    make views_compare  # each aged view, timed in a parent, against the block's own timing
+    make views_compare  # the views in a parent against the block's own timing
     make views_commit   # the small views copied into views/
 
-and land in `build/hdr_merge/views/`. The timing views, the LEF, both SDC files and the pin order are also committed in [views/](views/), and sign-off's rebuilt check holds them to the ones just built. The integration notes describe each file, how the top level uses it and the hold margin it must add at the AHB inputs.
+and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
 
 ## Building and testing
 
@@ -66,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through scan stitching, the floorplan check, the scan shift simulation, equivalence of the stitched netlist with the RTL and the early sign-off, and ends with a count of passed and failed steps. It takes about 9 minutes on 15 cores.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views at the three library corners and the two aged ones, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make views_compare` (each view timed in a parent against the block's own timing, at the aged corners or `VIEWS_COMPARE_CORNERS=`), `make views_commit` (the small views copied into `views/`), `make views_check` (every view read back by the tool that uses it, `VIEW_DIR=` another folder), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (routed layout and GDS), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist), `make views` (GDS, LEF, timing views at the three library corners and the two aged ones, netlist, SPEF, constraints, pin order and power reports, described in the integration notes), `make views_compare` (each view timed in a parent against the block's own timing, at the aged corners or `VIEWS_COMPARE_CORNERS=`), `make views_commit` (the small views copied into `views/`), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make views_check` (every view read back by the tool that uses it, `VIEW_DIR=` another folder), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make early`. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
@@ -76,7 +87,8 @@ The project needs the sign-off command `signoff` (its checks are the project's s
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface (ports, registers, transfers), design review record, integration notes |
+| `doc/` | specification, interface (ports, registers, transfers), design review record, integration notes and the spare map they include |
+| `views/` | the small hand-off views of the release, generated by `make views_commit` |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and its run list |
