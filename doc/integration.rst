@@ -256,28 +256,40 @@ The views leave out the input driving cell, since the top level's own drivers co
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
 
-``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners (run views-2). Setup of an output is its late clock to output, and hold its early one.
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). Setup of an output is its late clock to output, and hold its early one.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - setup
-     - hold
+     - setup, 1.1
+     - hold, 1.1
+     - setup, 1.0
+     - hold, 1.0
    * - readout inputs
+     - 1.1 ps
+     - 0.3 ps
      - 0.4 ps
      - 0.2 ps
    * - AHB inputs
+     - 1.5 ps
+     - 12.1 ps (``hwdata[7]``, ``fast_1p32V_m40C``)
      - 0.7 ps
      - 17.6 ps (``hwdata[17]``, ``slow_1p08V_125C``)
    * - merged outputs
+     - 0.1 ps
+     - 1.2 ps
      - 0.2 ps
      - 0.6 ps
    * - AHB outputs
      - none
+     - 1.8 ps
+     - none
      - 0.7 ps
    * - scan ports
+     - 1.0 ps
+     - 1.3 ps
      - 0.5 ps
      - 0.7 ps
 
-The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` the data thus reaches its register about 18 ps later in the parent than in the block. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, and on release 1.1 the worst is 12.1 ps, so the 18 ps margin covers both. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.

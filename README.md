@@ -4,30 +4,30 @@
 
 ![Routed layout, spares-1](runs/hdr_merge_routed.png)
 
-The picture is the routed layout of release 1.1 (run spares-1), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 67 banks of spare cells in blue.
+The picture is the routed layout of release 1.1 (runs spares-1 and release-2, one layout), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 67 banks of spare cells in blue.
 
 ## Targets and results
 
-Figures come from run spares-1, the whole sign-off of the release 1.1 layout, which gave SIGNOFF PASS, and the project's own scripts on the same build. Both are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-spares-1.rst](runs/2026-12-21-spares-1.rst) gives setup and hold for each mode and corner against release 1.0, and where each margin went.
+Figures come from run release-2, `make signoff` from a clean checkout of the release commit 0af13e6, which gave SIGNOFF PASS. Run spares-1, the whole sign-off of the same layout before the release commit, gave the same 124 figures. Both are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-spares-1.rst](runs/2026-12-21-spares-1.rst) gives setup and hold for each mode and corner against release 1.0, and where each margin went.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.674 ns (func, `slow_1p08V_125C_aged`), TNS 0 | spares-1 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.072 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | spares-1 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 136 ps | spares-1 |
-| clock insertion delay and skew | | 2.55 ns and 0.249 ns (`slow_1p08V_125C_aged`) | spares-1 |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | spares-1 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | spares-1 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | spares-1 bench |
-| static IR drop | 3% per rail | 0.046% (0.55 mV) | spares-1 |
-| idle standard-cell power | at most 15% of full load | 11.7% (2.13 against 18.16 mW, typical), spares' leakage included | spares-1, `make power` |
-| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | spares-1 |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 492 trunk nets, 0 um below Metal4 outside pin access | spares-1, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | spares-1 |
-| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 67,834 placed and routed (1,876 of them spares) | spares-1 |
-| spare cells | a bank within 150 um of every register | 67 banks of 28 cells, 25,407 um2, worst register 144.7 um from a bank | spares-1, `make spare_map` |
-| starting utilization | 53% | 51.01% (missed, open); spares add 0.69% after global placement | spares-1 |
-| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | spares-1 |
+| pixel clock, setup at every corner and mode | 8.70 ns, 5% OCV, aged derate 1.113 | worst slack +0.674 ns (func, `slow_1p08V_125C_aged`), TNS 0 | release-2 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.072 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | release-2 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 136 ps | release-2 |
+| clock insertion delay and skew | | 2.55 ns and 0.249 ns (`slow_1p08V_125C_aged`) | release-2 |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | release-2 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | release-2 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | release-2 bench |
+| static IR drop | 3% per rail | 0.046% (0.55 mV) | release-2 |
+| idle standard-cell power | at most 15% of full load | 11.7% (2.13 against 18.16 mW, typical), spares' leakage included | release-2, `make power` |
+| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL, 822 from synthesis on 4,700 of 6,237 register bits | release-2 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 492 trunk nets, 0 um below Metal4 outside pin access | release-2, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (extra rules included), LVS clean | release-2 |
+| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,322 synthesized, 67,834 placed and routed (1,876 of them spares) | release-2 |
+| spare cells | a bank within 150 um of every register | 67 banks of 28 cells, 25,407 um2, worst register 144.7 um from a bank | release-2, `make spare_map` |
+| starting utilization | 53% | 51.01% (missed, open); spares add 0.69% after global placement | release-2 |
+| outline | 2:1, fixed at RTL freeze | 2742.72 x 1375.92 um, goal on die area passed | release-2 |
 
 The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The starting utilization misses its target because the outline was frozen for the netlist at RTL freeze (52.92%), and register-level clock gating has since taken about 9,800 cells out of the netlist. The locked outline goal holds the die, so the miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the floorplan check reports it as open. The spares are placed after global placement and do not count toward that figure.
 
@@ -35,7 +35,7 @@ The size estimate of about 33,000 cells could not hold: each merge lane needs ei
 
 RTL freeze is declared at commit ff9daca, and the outline is fixed at 2742.72 x 1375.92 um, now also a goal of the specification's limits (the specification's RTL freeze section says what a later RTL change needs).
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, 67 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of the release 1.1 layout (run spares-1) gave SIGNOFF PASS, and the project's own scripts passed on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map and the floorplan check, which reports the one open item below. The design is signed off by that verdict.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, register-level clock gating, 67 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. `make signoff` from a clean checkout of the release commit (run release-2) gave SIGNOFF PASS, and the project's own scripts passed on its final netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map and the floorplan check, which reports the one open item below. The design is signed off by that verdict.
 
 Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 18 ps of optimism on AHB input hold, which the integration notes ask the top level to add as margin.
 
@@ -52,6 +52,8 @@ Release 1.1 is the base-layer revision that adds spare cells, so that a logic fi
 - Both view findings of release 1.0 were traced (run views-2). The merged outputs' arcs were never optimistic: the old comparison counted the clock port's driver in the block and not in the view. The AHB inputs' hold is optimistic by up to 18 ps on the long `hwdata` port nets, because a view times a port's wire from an ideal edge, and the integration notes ask the top level for that margin.
 - The GDS is written with zero dates, so a clean rebuild of the release commit gives the same DEF and GDS (run repro-1).
 - The design review record has the five findings of the spare-cell review.
+
+Release 1.1 is commit 0af13e6 (tag `v1.1`). Run release-2 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built, and the project's own scripts passed on its final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build, and CI passed on the release commit. A second clean build gave the same final DEF and GDS, whose SHA-256 the record [runs/2026-12-21-release-2.rst](runs/2026-12-21-release-2.rst) gives for the later metal-only fix. The commits after the release commit change only notes, run records and the CI script's package list.
 
 Still open: the starting utilization and the mutant margin, as above.
 
