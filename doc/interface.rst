@@ -147,7 +147,7 @@ All registers are 32 bits wide at word addresses. Bits not listed read 0 and ign
    * - 0x008
      - ``STICKY``
      - RO
-     - [0] ``SEGMENT_DROPPED``, [1] ``FRAME_NOT_FITTED``, [2] ``RELOADED``, [3] ``ORDER_ERROR``, [4] ``READ_TOO_LONG``
+     - [0] ``SEGMENT_DROPPED``, [1] ``FRAME_NOT_FITTED``, [2] ``RELOADED``, [3] ``ORDER_ERROR``, [4] ``READ_TOO_LONG``, [5] ``GAINS_LATE``
      - 0
      - cleared by ``pix_rst_n`` or by an update with ``UPDATE[1]`` set
    * - 0x00C

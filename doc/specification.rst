@@ -148,7 +148,15 @@ The lanes scale with the gains of the zone of the beat. The active ratio table h
 
    G_OV = min(65535, (G_LG * R_OV) >> 8)
 
-and gives every lane its own copy of the two gains of its channel. A row's first zone is fetched during its HG or LG read, and later zones one zone ahead within the OV read, never across rows. A row whose first read is its OV read (no HG or LG read before it) is fetched when that read starts, so its first beat must come at least 16 cycles after the previous read's last beat. Otherwise the beats of its first zone are merged with the gains last fetched. The first OV beat of any row must also come at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat, so that the row's first zone is fetched in time. HG and LG reads of 3 beats or more always give this. While the active table is invalid, or ``TABLE_ENABLE`` is 0, the lanes use ``NOMINAL_GAIN`` as ``G_LG`` and ``NOMINAL_RATIO`` as ``R_OV`` for every zone.
+and gives every lane its own copy of the two gains of its channel. The lanes load a row set at the first beat of every OV read and a zone set at every later zone change, each set holding one entry per column parity: the even lanes (0 and 2) take the entry at column parity ``BAYER_PHASE[0]`` and the odd lanes the other.
+
+A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then repeated.
+
+Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
+
+Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A zone fetch also clears the zone set's flag. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. Software that sees the bit can discard the frame. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
+
+While the active table is invalid, or ``TABLE_ENABLE`` is 0, the lanes use ``NOMINAL_GAIN`` as ``G_LG`` and ``NOMINAL_RATIO`` as ``R_OV`` for every zone.
 
 Ratio fitting
 -------------

@@ -316,9 +316,9 @@ module ahb_regs
       WORD_UPDATE:         hrdata = {29'd0, dirty_flag, 1'b0, update_busy || reload_busy};
       WORD_STATUS:         hrdata = {status.frame_count, 10'd0, status.shadow_loaded, status.solver_busy,
                                      status.table_ready, status.table_valid, status.active_table};
-      WORD_STICKY:         hrdata = {27'd0, status.sticky_read_too_long, status.sticky_order_error,
-                                     status.sticky_reloaded, status.sticky_frame_not_fitted,
-                                     status.sticky_segment_dropped};
+      WORD_STICKY:         hrdata = {26'd0, status.sticky_gains_late, status.sticky_read_too_long,
+                                     status.sticky_order_error, status.sticky_reloaded,
+                                     status.sticky_frame_not_fitted, status.sticky_segment_dropped};
       WORD_SOLVE_CYCLES:   hrdata = {16'd0, status.solve_cycles};
       WORD_CONTROL:        hrdata = {30'd0, registers.table_enable, registers.fit_enable};
       WORD_BLACK + 10'd0:  hrdata = {20'd0, registers.black_hg_0};

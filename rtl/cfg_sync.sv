@@ -27,6 +27,7 @@ module cfg_sync
   input  logic    capture_window,
   output config_t shadow,
   output logic    shadow_loaded,
+  output logic    shadow_captured,
   input  status_t status_pix
 );
 
@@ -244,6 +245,8 @@ module cfg_sync
     end
   end
 
+  assign shadow_captured = capture_done;
+
   // Shadow registers
   logic shadow_clk;
   logic shadow_clear_sticky;
@@ -264,10 +267,11 @@ module cfg_sync
   end
 
   // Sticky status bits
-  logic [4:0] sticky;
-  logic [4:0] sticky_event;
+  logic [5:0] sticky;
+  logic [5:0] sticky_event;
 
-  assign sticky_event = {status_pix.sticky_read_too_long,
+  assign sticky_event = {status_pix.sticky_gains_late,
+                         status_pix.sticky_read_too_long,
                          status_pix.sticky_order_error,
                          capture_done && capture_reload,
                          status_pix.sticky_frame_not_fitted,
@@ -329,6 +333,7 @@ module cfg_sync
     status_now.sticky_reloaded         = sticky[2];
     status_now.sticky_order_error      = sticky[3];
     status_now.sticky_read_too_long    = sticky[4];
+    status_now.sticky_gains_late       = sticky[5];
   end
 
   // No reset: the fabric side may be copying status_hold when a pixel reset arrives

@@ -70,6 +70,7 @@ module hdr_merge
   // Shadow configuration
   config_t shadow;
   logic    shadow_loaded;
+  logic    shadow_captured;
 
   // Row sequencer outputs
   logic        lb_hg_enable;
@@ -210,6 +211,7 @@ module hdr_merge
   logic        table_ready;
   logic        solver_busy;
   logic [15:0] solve_cycles;
+  logic        gains_late;
 
   ratio_fetch u_fetch (
     .clk             (pix_clk),
@@ -219,6 +221,9 @@ module hdr_merge
     .row_start       (row_start),
     .row_zone_y      (row_zone_y),
     .row_parity      (row_parity),
+    .frame_start     (frame_start),
+    .table_ready     (table_ready),
+    .shadow_captured (shadow_captured),
     .beat_valid      (beat_valid),
     .beat_sol        (beat_sol),
     .beat_zone       (beat_zone),
@@ -227,7 +232,8 @@ module hdr_merge
     .fetch_address   (fetch_address),
     .fetch_read_data (fetch_read_data),
     .gain_lg         (gain_lg),
-    .gain_ov         (gain_ov)
+    .gain_ov         (gain_ov),
+    .gains_late      (gains_late)
   );
 
   // Merge lanes
@@ -536,6 +542,7 @@ module hdr_merge
     .capture_window       (capture_window),
     .shadow               (shadow),
     .shadow_loaded        (shadow_loaded),
+    .shadow_captured      (shadow_captured),
     .status_pix           (status_pix)
   );
 
@@ -552,6 +559,7 @@ module hdr_merge
     status_pix.sticky_frame_not_fitted = frame_not_fitted;
     status_pix.sticky_order_error      = order_error;
     status_pix.sticky_read_too_long    = read_too_long;
+    status_pix.sticky_gains_late       = gains_late;
   end
 
 endmodule

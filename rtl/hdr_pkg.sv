@@ -72,8 +72,10 @@ package hdr_pkg;
     logic [1:0]  bayer_phase;
   } config_t;
 
-  // Pixel-side status returned through the snapshot handshake
+  // Pixel-side status returned through the snapshot handshake. The late-gain flag came last and
+  // leads the word, so that every older field keeps its bit index.
   typedef struct packed {
+    logic        sticky_gains_late;
     logic [15:0] frame_count;
     logic [15:0] solve_cycles;
     logic        active_table;

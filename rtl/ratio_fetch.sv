@@ -3,6 +3,7 @@
 // when the row starts and every later zone while the one before it is merged, form the OV-to-HG
 // gain from the two stored ratios, and park the result in a row set and a zone set. The first
 // beat of a read or of a new zone then loads the lanes' own gain registers from the matching set.
+// A lane load from a set that does not yet hold the zone's two entries raises gains_late.
 
 module ratio_fetch
   import hdr_pkg::*;
@@ -17,6 +18,11 @@ module ratio_fetch
   input  logic [2:0]       row_zone_y,
   input  logic             row_parity,
 
+  // Events that make both sets stale
+  input  logic             frame_start,
+  input  logic             table_ready,
+  input  logic             shadow_captured,
+
   // OV beat at edge 3
   input  logic             beat_valid,
   input  logic             beat_sol,
@@ -30,7 +36,8 @@ module ratio_fetch
 
   // Lane gains at edge 4
   output logic [3:0][15:0] gain_lg,
-  output logic [3:0][15:0] gain_ov
+  output logic [3:0][15:0] gain_ov,
+  output logic             gains_late
 );
 
   localparam logic SET_ROW  = 1'b0;
@@ -71,8 +78,11 @@ module ratio_fetch
   logic [6:0] row_target;
   logic [6:0] zone_target;
 
+  logic       row_moved;
+
   assign row_bit      = row_parity ^ cfg.bayer_phase[1];
-  assign row_trigger  = row_start || ({row_zone_y, row_parity} != row_seen);
+  assign row_moved    = {row_zone_y, row_parity} != row_seen;
+  assign row_trigger  = row_start || row_moved;
   assign zone_trigger = switch_zone && (beat_zone[2:0] != 3'd7);
   assign row_target   = {row_zone_y, 3'd0, row_bit};
   assign zone_target  = {beat_zone[5:3], beat_zone[2:0] + 3'd1, row_bit};
@@ -279,6 +289,30 @@ module ratio_fetch
       zone_gain_ov[entry_slot] <= ov_gain;
     end
   end
+
+  // Set valid flags. A set turns valid when its second entry is written. A row change, a table
+  // swap and a shadow capture make both sets stale, and a zone fetch makes the zone set stale. The
+  // row start fetches the row's first zone again, and that repeat leaves the flag as it is, since
+  // at the tightest spacing it writes the set on the very edge at which the lanes load it.
+  logic row_set_valid;
+  logic zone_set_valid;
+  logic sets_stale;
+  logic entry_done;
+
+  assign sets_stale = row_moved || (frame_start && table_ready) || shadow_captured;
+  assign entry_done = entry_valid && entry_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_set_valid  <= 1'b0;
+      zone_set_valid <= 1'b0;
+    end else begin
+      row_set_valid  <= !sets_stale && (row_set_valid || (entry_done && (entry_set == SET_ROW)));
+      zone_set_valid <= !sets_stale && !zone_trigger && (zone_set_valid || (entry_done && (entry_set == SET_ZONE)));
+    end
+  end
+
+  assign gains_late = switch_zone && !(beat_sol ? row_set_valid : zone_set_valid);
 
   // Lane copies, loaded at edge 4 by the first beat of a read or of a zone. The root enable only
   // sees a beat once it has reached edge 3, so they run on the zone-switch gate above, which is
