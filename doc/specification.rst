@@ -152,9 +152,11 @@ and gives every lane its own copy of the two gains of its channel. The lanes loa
 
 A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then repeated.
 
-Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
+Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more each always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
 
-Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A zone fetch also clears the zone set's flag. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. Software that sees the bit can discard the frame. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
+Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch.
+
+A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. A set holds gains formed when each entry is written, from the table or from the nominal registers as they were then. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. A frame with the bit set may have zones merged with other gains, and software can discard it. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
 
 While the active table is invalid, or ``TABLE_ENABLE`` is 0, the lanes use ``NOMINAL_GAIN`` as ``G_LG`` and ``NOMINAL_RATIO`` as ``R_OV`` for every zone.
 

@@ -294,21 +294,29 @@ module ratio_fetch
   // swap and a shadow capture make both sets stale, and a zone fetch makes the zone set stale. The
   // row start fetches the row's first zone again, and that repeat leaves the flag as it is, since
   // at the tightest spacing it writes the set on the very edge at which the lanes load it.
-  logic row_set_valid;
-  logic zone_set_valid;
-  logic sets_stale;
-  logic entry_done;
+  // The row state moves on three edges before the row's last OV beat reaches the lanes, so the row
+  // change clears the flags two cycles later, once that beat has loaded. A fetch started before the
+  // row change lands within the three edges after that clear, and it leaves the row flag clear.
+  logic       row_set_valid;
+  logic       zone_set_valid;
+  logic [5:1] row_moved_delay;
+  logic       sets_stale;
+  logic       row_fetch_old;
+  logic       entry_done;
 
-  assign sets_stale = row_moved || (frame_start && table_ready) || shadow_captured;
-  assign entry_done = entry_valid && entry_slot;
+  assign sets_stale    = row_moved_delay[2] || (frame_start && table_ready) || shadow_captured;
+  assign row_fetch_old = |row_moved_delay[5:3];
+  assign entry_done    = entry_valid && entry_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_set_valid  <= 1'b0;
-      zone_set_valid <= 1'b0;
+      row_moved_delay <= '0;
+      row_set_valid   <= 1'b0;
+      zone_set_valid  <= 1'b0;
     end else begin
-      row_set_valid  <= !sets_stale && (row_set_valid || (entry_done && (entry_set == SET_ROW)));
-      zone_set_valid <= !sets_stale && !zone_trigger && (zone_set_valid || (entry_done && (entry_set == SET_ZONE)));
+      row_moved_delay <= {row_moved_delay[4:1], row_moved};
+      row_set_valid   <= !sets_stale && (row_set_valid || (entry_done && (entry_set == SET_ROW) && !row_fetch_old));
+      zone_set_valid  <= !sets_stale && !zone_trigger && (zone_set_valid || (entry_done && (entry_set == SET_ZONE)));
     end
   end
 
