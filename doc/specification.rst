@@ -154,7 +154,7 @@ A row's first zone is fetched twice, when the row state moves on and again when 
 
 Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more each always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
 
-Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch.
+Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch, of the new row's entries. A clear and a second entry on the same edge leave the flag clear. No fetch is in flight at a table swap, because the swap needs the solve that follows ``rd_eof``, which takes thousands of cycles.
 
 A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. A set holds gains formed when each entry is written, from the table or from the nominal registers as they were then. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. A frame with the bit set may have zones merged with other gains, and software can discard it. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
 

@@ -39,6 +39,7 @@ FRAME_NOT_FITTED = 1 << 1
 RELOADED = 1 << 2
 ORDER_ERROR = 1 << 3
 READ_TOO_LONG = 1 << 4
+GAINS_LATE = 1 << 5
 
 # Status bits
 STATUS_ACTIVE = 1 << 0
@@ -53,6 +54,12 @@ BANK_CLEAR_CYCLES = 512
 SOLVE_MIN_CYCLES = 2000
 SOLVE_MAX_CYCLES = 23040
 RELOAD_CYCLES = 200
+
+# Ratio fetch timing, in edges
+FETCH_WRITE = 6
+LOAD_DELAY = 4
+ROW_CLEAR = 4
+SWAP_CLEAR = 2
 
 
 def black_address(capture, channel):
@@ -106,6 +113,9 @@ class Time:
     def __repr__(self):
         return f"Time({self.low}, {self.high})"
 
+    def plus(self, cycles):
+        return Time(self.low + cycles, self.high + cycles)
+
 
 def at_least(earlier, later, cycles, what):
     """True when later comes at least `cycles` after earlier, False when it surely comes sooner."""
@@ -116,6 +126,19 @@ def at_least(earlier, later, cycles, what):
     if high < cycles:
         return False
     raise TimingAmbiguity(f"{what}: {low} to {high} cycles against {cycles}")
+
+
+def compare(earlier, later, what):
+    """Sign of later minus earlier (-1, 0 or 1), or TimingAmbiguity when the script leaves it open."""
+    low = later.low - earlier.low
+    high = later.high - earlier.high
+    if low == high:
+        return (low > 0) - (low < 0)
+    if low > 0:
+        return 1
+    if high < 0:
+        return -1
+    raise TimingAmbiguity(f"{what}: {low} to {high} cycles apart")
 
 
 def clamp(value, low, high):
@@ -264,6 +287,136 @@ class FabricRegisters:
         self.dirty = True
 
 
+class RowGainSet:
+    """Row set of the ratio fetch: one entry per column parity, its valid flag, and the events still to land.
+
+    An entry is (G_LG, R_OV) as fetched, None where no fetch has written it since a pixel
+    reset, or "open" where the specification does not say what it holds. The flag is True, False or "open"."""
+
+    def __init__(self):
+        # The row gain registers have no reset, so their entries are unknown
+        self.entries = [None, None]
+        self.flag = False
+        self.pending = []
+        self.last_fetch = None
+        self.row_changes = []
+        self.last_load = None
+
+    def _add(self, edge, kind, data):
+        # An event that lands before a lane load already judged would change that judgement
+        if self.last_load is not None and compare(edge, self.last_load, "row set event after a lane load") > 0:
+            raise UnsupportedStep("row set event lands before a lane load already taken")
+        self.pending.append((edge, kind, data))
+
+    def row_change(self, sampled):
+        """Row change after the last OV beat of a row (or the rd_sof beat) sampled at edge `sampled`."""
+        self.row_changes = self.row_changes[-3:] + [sampled]
+        self._add(sampled.plus(ROW_CLEAR), "clear", None)
+
+    def swap(self, sampled):
+        """Table swap at the rd_sof beat sampled at edge `sampled`."""
+        clear = sampled.plus(SWAP_CLEAR)
+        for edge, kind, _ in self.pending:
+            if kind == "write" and compare(clear, edge, "fetch against a table swap") >= 0:
+                raise UnsupportedStep("row fetch in flight across a table swap")
+        self._add(clear, "clear", None)
+
+    def capture(self, zone_row_moved):
+        """Shadow capture, which comes after every fetch of the frame has landed."""
+        self._apply(self.pending)
+        self.pending = []
+        self.flag = False
+        if zone_row_moved:
+            # A new zone height moves the row state to another zone row, and whether that fetches the
+            # row set again is not given, so its entries are left open
+            self.entries = ["open", "open"]
+
+    def fetch(self, asked, entries, kind):
+        """A row fetch asked for at edge `asked`, kind "start" (the row's first beat) or "change"."""
+        start = asked
+        last = self.last_fetch
+        if last is not None:
+            last_asked, last_start, last_kind, last_events = last
+            low = asked.low - last_start.low
+            high = asked.high - last_start.high
+            if low == high == 0:
+                same_cycle = (asked.low, asked.high) == (last_asked.low, last_asked.high)
+                if not same_cycle or kind == last_kind:
+                    raise UnsupportedStep("two row fetches start on the same edge")
+                # Row start and row change in one cycle make one fetch, on the row state that has moved on
+                for event in last_events:
+                    self.pending.remove(event)
+                start = last_start
+            elif low == high == 1:
+                # It meets the second read of the fetch before it
+                start = asked.plus(1)
+            elif low <= 1:
+                raise TimingAmbiguity(f"row fetch {low} to {high} cycles after the one before")
+        events = [(start.plus(FETCH_WRITE + parity), "write", (parity, entries[parity])) for parity in range(2)]
+        events.append((start.plus(FETCH_WRITE + 1), "set", start))
+        for event in events:
+            self._add(*event)
+        self.last_fetch = (asked, start, kind, events)
+
+    def _stale(self, start):
+        """True when a fetch started at `start` began before a row change whose clear comes ahead of its second entry."""
+        for sampled in self.row_changes:
+            low, high = sorted((start.low - sampled.low, start.high - sampled.high))
+            if -2 <= low and high <= 0:
+                return True
+            if low <= 0 and high >= -2:
+                raise TimingAmbiguity(f"row fetch {low} to {high} cycles after a row change")
+        return False
+
+    def _apply(self, events):
+        remaining = list(events)
+        while remaining:
+            first = remaining[0]
+            for event in remaining[1:]:
+                if compare(first[0], event[0], "row set events") < 0:
+                    first = event
+            edge = first[0]
+            group = [event for event in remaining if compare(edge, event[0], "row set events") == 0]
+            remaining = [event for event in remaining if event not in group]
+
+            clear = False
+            set_flag = False
+            for _, kind, data in group:
+                if kind == "write":
+                    parity, entry = data
+                    self.entries[parity] = entry
+                elif kind == "clear":
+                    clear = True
+                elif not self._stale(data):
+                    set_flag = True
+            if clear and set_flag:
+                # Which of a clear and a second entry on one edge wins is not given
+                self.flag = "open"
+            elif clear:
+                self.flag = False
+            elif set_flag:
+                self.flag = True
+
+    def load(self, edge):
+        """Lane load at edge: the entries written before it, and "valid", "late" or "open"."""
+        due = []
+        later = []
+        for event in self.pending:
+            low = edge.low - event[0].low
+            high = edge.high - event[0].high
+            if low >= 1:
+                due.append(event)
+            elif high <= 0:
+                later.append(event)
+            else:
+                raise TimingAmbiguity(f"row set event {low} to {high} cycles before a lane load")
+        self.pending = later
+        self._apply(due)
+        self.last_load = edge
+        state = {True: "valid", False: "late"}.get(self.flag, "open")
+        return list(self.entries), state
+
+
 class HdrMerge:
     """The whole block: hclk registers, pixel-side shadow, merge, fitter and solver."""
 
@@ -274,7 +427,7 @@ class HdrMerge:
         self.registers = FabricRegisters()
         self.shadow = Config.reset()
         self.line_buffers = [[(0, 0, 0, 0)] * READ_BEATS for _ in range(2)]
-        self.tables = [[0] * 256, [0] * 256]
+        self.tables = [[None] * 256, [None] * 256]
         self.active = 0
         self.frame_count = 0
         self.pixel_reset(Time(0, 0))
@@ -307,6 +460,11 @@ class HdrMerge:
         self.ready = False
         self.valid = [False, False]
         self.sticky = 0
+        self.sticky_open = 0
+        self.row_set = RowGainSet()
+        self.row_started = True
+        self.lane_gains = [None, None]
+        self.lane_zone = None
         self._try_reload(now)
 
     def fabric_reset(self, now):
@@ -319,9 +477,16 @@ class HdrMerge:
             self._load_shadow()
             self.reload_time = now
 
-    def _load_shadow(self):
+    def _capture_shadow(self):
+        old = self.shadow
         self.shadow = Config(self.registers.values)
         self.registers.dirty = False
+        new = self.shadow
+        self.row_set.capture(zone_of(self.row, 0, old.zone_width, old.zone_height)
+                             != zone_of(self.row, 0, new.zone_width, new.zone_height))
+
+    def _load_shadow(self):
+        self._capture_shadow()
         self.loaded = True
         self.reload_pending = False
         self.reload_time = None
@@ -342,10 +507,10 @@ class HdrMerge:
                 raise UnsupportedStep("clear-sticky update that also grants the reload")
             self._load_shadow()
             return
-        self.shadow = Config(self.registers.values)
-        self.registers.dirty = False
+        self._capture_shadow()
         if clear_sticky:
             self.sticky = 0
+            self.sticky_open = 0
 
     def wait_solver(self, now):
         self._finish_solve()
@@ -430,7 +595,12 @@ class HdrMerge:
                 raise TimingAmbiguity("rd_sof too soon after the automatic reload")
             self.reload_time = None
         self._settle_solver(now)
+        # The return to row 0 is a row change unless the row state already had row 0's zone row and parity
+        config = self.shadow
+        if self.row & 1 or zone_of(self.row, 0, config.zone_width, config.zone_height) >= 8:
+            self.row_set.row_change(now)
         if self.ready:
+            self.row_set.swap(now)
             self.active = 1 - self.active
             self.ready = False
         if self.fitting:
@@ -448,16 +618,43 @@ class HdrMerge:
         self.in_frame = True
         self.frame_count += 1
         self.row = 0
+        self.row_started = False
         self.weight_rows = []
         self.segment = None
         self.sof_pending = True
 
-    def _end_row(self):
+    def _end_row(self, now):
         self.weight_rows = [(self.row_weights, self.read_index)] + self.weight_rows[:1]
         self.row_weights = [None] * READ_BEATS
         self.lengths = [0, 0]
         self.row += 1
         self.expected_capture = HG
+
+        # The row state moves on at the next edge and fetches the new row's first zone
+        self.row_started = False
+        self.row_set.row_change(now)
+        self._fetch_row(now.plus(1), "change")
+
+    def _fetch_row(self, asked, kind):
+        config = self.shadow
+        zone = zone_of(self.row, 0, config.zone_width, config.zone_height)
+        entries = [self.gains(zone, channel_of(self.row, parity, config.bayer_phase)) for parity in range(2)]
+        self.row_set.fetch(asked, entries, kind)
+
+    def _row_load(self, now):
+        """Lane load from the row set at the first beat of an OV read; returns the gains per column parity."""
+        entries, state = self.row_set.load(now.plus(LOAD_DELAY))
+        if state == "late":
+            self.sticky |= GAINS_LATE
+            self.sticky_open &= ~GAINS_LATE
+        elif state == "open" and not self.sticky & GAINS_LATE:
+            self.sticky_open |= GAINS_LATE
+        for entry in entries:
+            if entry is None:
+                raise UnsupportedStep("lanes loaded from row gain registers that no fetch has written since reset")
+            if entry == "open":
+                raise UnsupportedStep("lanes loaded from a row set that a new zone height may have fetched again")
+        return entries
 
     def _end_frame(self, now):
         if self.fitting:
@@ -465,7 +662,7 @@ class HdrMerge:
             self.fitting = False
         self.in_frame = False
 
-    def _gains(self, zone, channel):
+    def gains(self, zone, channel):
         config = self.shadow
         if config.table_enable and self.valid[self.active]:
             entry = self.tables[self.active][4 * zone + channel]
@@ -485,8 +682,15 @@ class HdrMerge:
         if not self.merging:
             return None
         if capture == 3:
+            if not self.row_started:
+                raise UnsupportedStep("capture code 3 as the first beat of a row")
             self.sticky |= ORDER_ERROR
             return None
+
+        # The row's first beat fetches its first zone again
+        if not self.row_started:
+            self.row_started = True
+            self._fetch_row(now.plus(1), "start")
 
         if sol:
             if capture != self.expected_capture:
@@ -500,7 +704,7 @@ class HdrMerge:
             self.sticky |= READ_TOO_LONG
             self.read_index = READ_BEATS
             if eol and capture == OV:
-                self._end_row()
+                self._end_row(now)
             return None
 
         if capture != OV:
@@ -510,7 +714,7 @@ class HdrMerge:
 
         merged = self._merge(now, beat_index, samples, sol, eol, eof)
         if eol:
-            self._end_row()
+            self._end_row(now)
         if eof:
             self._end_frame(now)
         return merged
@@ -523,12 +727,21 @@ class HdrMerge:
         hg_samples = self.line_buffers[HG][beat_index]
         lg_samples = self.line_buffers[LG][beat_index]
 
+        # Lane gains: the row set at the read's first beat, the zone set at each later zone change.
+        # A zone fetch has 16 beats or more to land, so only a row set load can be late.
+        if beat_index == 0:
+            self.lane_gains = self._row_load(now)
+            self.lane_zone = zone
+        elif zone != self.lane_zone:
+            self.lane_gains = [self.gains(zone, channel_of(row, parity, config.bayer_phase)) for parity in range(2)]
+            self.lane_zone = zone
+
         pixels = []
         stored = []
         fronts = []
         for lane in range(4):
             channel = channel_of(row, lane, config.bayer_phase)
-            g_lg, r_ov = self._gains(zone, channel)
+            g_lg, r_ov = self.lane_gains[lane & 1]
             front = LaneFront(config, channel, g_lg, ov_gain(g_lg, r_ov),
                               hg_samples[lane], lg_samples[lane], samples[lane])
             fronts.append(front)

@@ -8,8 +8,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hdr_model import (  # noqa: E402
-    CONTROL, HG, LG, NOMINAL, OV, SMOOTH_SHIFT, ZONE, Config, HdrMerge, LaneFront, Time, blend, filter_weight,
-    in_band, lane_back, ov_gain, solve_ratio, zone_of,
+    CONTROL, GAINS_LATE, HG, LG, NOMINAL, OV, SMOOTH_SHIFT, ZONE, Config, HdrMerge, LaneFront, Time, blend,
+    filter_weight, in_band, lane_back, ov_gain, solve_ratio, zone_of,
 )
 
 # Pulsed LED seen by OV only (Merge arithmetic, example)
@@ -103,6 +103,71 @@ class FitExamples(unittest.TestCase):
         self.assertEqual(lamp_lg, background_lg)
         for channel in range(2):
             self.assertEqual(model.tables[1][channel] >> 16, LAMP_FITTED_RATIO)
+
+
+class FetchExamples(unittest.TestCase):
+    """First OV beats of a row at and under the fetch's bound (Ratio fetch).
+
+    Zones are 16 beats by 2 rows, and table entry 4 * zone + channel holds G_LG = 0x0400 plus its address,
+    so a lane's gain minus 0x0400 names the entry that it merged with."""
+
+    BEATS = 16
+    FULL_ROW = ((0, HG, BEATS), (0, LG, BEATS), (0, OV, BEATS))
+    ONE_BEAT_ROW = ((3, HG, 1), (0, LG, 1), (0, OV, 1))
+
+    def last_row_gains(self, *rows):
+        """Drives rows of (idle cycles before, capture, beats) reads and returns the table entries that
+        the last row's first beat merged with, and GAINS_LATE."""
+        model = HdrMerge(trace=True)
+        model.write(CONTROL, 2, None)
+        model.write(ZONE, 0x0002_0010, None)
+        model.update(Time(100, 100))
+        model.tables[0] = [0x1000_0400 + entry for entry in range(256)]
+        model.valid[0] = True
+
+        cycle = 1000
+        for row, reads in enumerate(rows):
+            for index, (idle, capture, beats) in enumerate(reads):
+                cycle += idle
+                for beat in range(beats):
+                    model.beat(Time(cycle, cycle), capture, [500, 501, 502, 503], sol=beat == 0,
+                               eol=beat == beats - 1, sof=row == 0 and index == 0 and beat == 0)
+                    cycle += 1
+        last = len(rows) - 1
+        first = [entry for entry in model.trace if entry["row"] == last and entry["beat"] == 0]
+        return [entry["g_lg"] - 0x0400 for entry in first], bool(model.sticky & GAINS_LATE)
+
+    def spaced_row(self, spacing):
+        return ((0, HG, 1), (0, LG, spacing - 2), (0, OV, self.BEATS))
+
+    # Row 0 takes entries 0 and 1 (zone 0, channels 0 and 1), row 1 entries 2 and 3, row 2 entries 32 and 33
+    # (zone 8) and row 5 entries 66 and 67 (zone 16)
+
+    def test_five_cycles_is_in_time(self):
+        self.assertEqual(self.last_row_gains(self.FULL_ROW, self.spaced_row(5)), ([2, 3, 2, 3], False))
+
+    def test_four_cycles_leaves_odd_lanes_on_row_zero(self):
+        self.assertEqual(self.last_row_gains(self.FULL_ROW, self.spaced_row(4)), ([2, 1, 2, 1], True))
+
+    def test_three_cycles_leaves_both_on_row_zero(self):
+        self.assertEqual(self.last_row_gains(self.FULL_ROW, self.spaced_row(3)), ([0, 1, 0, 1], True))
+
+    def test_short_ov_reads_keep_the_rule(self):
+        one_beat = ((0, HG, self.BEATS), (0, LG, self.BEATS), (0, OV, 1))
+        two_beats = ((0, HG, 2), (0, LG, 3), (0, OV, 2))
+        rows = (self.FULL_ROW, one_beat, two_beats, self.ONE_BEAT_ROW, ((5, OV, 1),), self.spaced_row(6))
+        self.assertEqual(self.last_row_gains(*rows), ([66, 67, 66, 67], False))
+
+    def test_one_beat_reads_at_six_cycles(self):
+        rows = [self.FULL_ROW] + [((0, HG, 1), (0, LG, 1), (3, OV, 1))] * 5
+        self.assertEqual(self.last_row_gains(*rows), ([66, 67, 66, 67], False))
+
+    def test_repeat_fetch_after_the_row_change_leaves_the_flag_clear(self):
+        # Row 1's repeat fetch writes its entries at p + 5 and p + 6, after the row change at p + 4
+        self.assertEqual(self.last_row_gains(self.FULL_ROW, self.ONE_BEAT_ROW, self.spaced_row(3)),
+                         ([2, 3, 2, 3], True))
+        self.assertEqual(self.last_row_gains(self.FULL_ROW, self.ONE_BEAT_ROW, self.spaced_row(4)),
+                         ([32, 3, 32, 3], True))
 
 
 class SolverExamples(unittest.TestCase):
