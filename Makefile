@@ -171,12 +171,13 @@ place_detail: $(BUILD)/picture/$(DESIGN).png
 picture: $(BUILD)/picture/$(DESIGN).png $(BUILD)/picture/$(DESIGN)_units.png
 
 # Floorplan and scan targets, held against the placed design
-check_floorplan: scan_stitch
+# The placed design is the fix's routed layout, whose chains pass hold buffers of the repair step.
+check_floorplan: fix
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	  --start $(BUILD)/pdn/$(DESIGN).def --placed $(BUILD)/scan_stitch/$(DESIGN).def \
+	  --start $(BUILD)/pdn/$(DESIGN).def --placed $(RELEASE)/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending signoff/pending
 
-# Equivalence of the stitched netlist and the RTL
+# Equivalence of the fix's routed netlist and the RTL
 # Scan is held off, and the scan outputs, which the RTL ties low until the chains are stitched, are
 # left out of both. The reference is written from the RTL alone, so that no synthesis result enters it.
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
@@ -184,19 +185,20 @@ EQUIV_CONSTANTS := scan_en=0
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_BUDGET_S := 900
 
-$(BUILD)/equiv/reference/inputs.sha256: $(RTL_FILES) $(SLOW_LIBS) tools/tools.mk FORCE
+$(BUILD)/equiv/reference/inputs.sha256: $(DESIGN_RTL_FILES) $(SLOW_LIBS) tools/tools.mk FORCE
 	$(content_stamp)
 
+$(BUILD)/equiv/reference/$(DESIGN).v: RTL_FILES := $(DESIGN_RTL_FILES)
 $(BUILD)/equiv/reference/$(DESIGN).v: $(BUILD)/equiv/reference/inputs.sha256
 	$(call write_reference,$@,$(EQUIV_REMOVED_PORTS),$(@D)/reference.log)
 
-equiv: scan_stitch $(BUILD)/equiv/reference/$(DESIGN).v
-	$(call equiv_job,$(BUILD)/equiv/job/equiv.yaml,$(BUILD)/equiv/reference/$(DESIGN).v,$(BUILD)/scan_stitch/$(DESIGN).v,$(BUILD)/synth/stages)
+equiv: fix $(BUILD)/equiv/reference/$(DESIGN).v
+	$(call equiv_job,$(BUILD)/equiv/job/equiv.yaml,$(BUILD)/equiv/reference/$(DESIGN).v,$(RELEASE)/$(DESIGN).v,$(BUILD)/synth/stages)
 	$(call prove_equal,$(BUILD)/equiv/job/equiv.yaml)
 
-# Constraints and taps on the stitched placement, in every mode and corner
-early: scan_stitch
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/scan_stitch/$(DESIGN).def --out build/signoff_early -j $(THREADS)
+# Constraints and taps on the fix's layout, in every mode and corner
+early: fix
+	signoff run signoff/$(DESIGN).toml --early $(RELEASE)/$(DESIGN).def --out build/signoff_early -j $(THREADS)
 
 # Every bench run in the four-state simulator, as a second simulator beside sign-off's
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.replace(" ", ",") for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -220,7 +222,7 @@ bench_four_state:
 # Scan shift through every chain of a stitched netlist
 # The chain lengths come from the stitch report of the build that wrote the netlist. The target
 # reads the netlist as it is and never reruns the flow.
-NETLIST ?= $(BUILD)/scan_stitch/$(DESIGN).v
+NETLIST ?= $(RELEASE)/$(DESIGN).v
 SCAN_REPORTS ?= $(BUILD)/scan_stitch/reports
 SCAN_SHIFT_DIR ?= build/scan_shift
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -249,7 +251,7 @@ FOUR_STATE_RUNS := reset_pix reset_fabric ahb
 FOUR_STATE_DIR ?= build/four_state
 
 .PHONY: four_state
-four_state: NETLIST = $(BUILD)/final/$(DESIGN).v
+four_state: NETLIST = $(RELEASE)/$(DESIGN).v
 four_state:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@ls $(NETLIST) > /dev/null
@@ -270,7 +272,7 @@ four_state:
 # Each run is simulated twice: the first gives its window in the bench's figures, and the second
 # dumps the activity over exactly that window. Idle is the blanking run once the solver has
 # finished, and full load is the first frame of the workload run.
-SPEF ?= $(BUILD)/final/$(DESIGN).spef
+SPEF ?= $(RELEASE)/$(DESIGN).spef
 POWER_DIR ?= build/power
 POWER_LIMIT_PCT ?= 15
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -301,7 +303,7 @@ power_summary = awk '$$1 ~ /^(total|macro|standard_cell)_power_mw$$|^annotated_p
       value["annotated_pins_pct"] }' $(POWER_DIR)/$(1).rpt
 
 .PHONY: power
-power: NETLIST = $(BUILD)/final/$(DESIGN).v
+power: NETLIST = $(RELEASE)/$(DESIGN).v
 power: export POWER_NETLIST = $(NETLIST)
 power: export POWER_SPEF = $(SPEF)
 power: export POWER_LIBS = $(TYPICAL_LIBS)
@@ -323,7 +325,7 @@ power: $(KIT)/graded
 # Tests of every landing
 # Each step logs to build/check. The layout checks need the flow, so they are failed unrun when it fails.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CHECK_STEPS := test_model test_kit signoff_ci bench_four_state scan_stitch check_floorplan scan_shift equiv early
+CHECK_STEPS := test_model test_kit signoff_ci bench_four_state fix check_floorplan scan_shift equiv early
 FLOW_STEPS := check_floorplan scan_shift equiv early
 CHECK_LOGS := build/check
 
@@ -355,7 +357,7 @@ check:
 	    failed=$$((failed + 1)); \
 	    tail -n 20 $$log | sed 's/^/      /'; \
 	  fi; \
-	  if [[ $$step == scan_stitch && $$result == FAIL ]]; then flow=failed; fi; \
+	  if [[ $$step == fix && $$result == FAIL ]]; then flow=failed; fi; \
 	done; \
 	printf 'total %d s\n' $$((SECONDS - check_start)); \
 	echo "$$passed passed, $$failed failed"; \
@@ -366,7 +368,7 @@ include flow/back_end.mk
 include flow/fix.mk
 
 # Clock trunk layers and routing rule on a routed DEF, which the target reads as it is
-DEF ?= $(FINAL)/$(DESIGN).def
+DEF ?= $(RELEASE)/$(DESIGN).def
 TRUNK_CLOCKS := pix_clk hclk
 
 .PHONY: trunk_layers
@@ -379,9 +381,9 @@ trunk_layers:
 # runs the power step on the final netlist, so it is not repeated here.
 signoff: views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
-	$(MAKE) --no-print-directory scan_shift NETLIST=$(FINAL)/$(DESIGN).v
-	$(MAKE) --no-print-directory four_state NETLIST=$(FINAL)/$(DESIGN).v
-	$(MAKE) --no-print-directory trunk_layers DEF=$(FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory scan_shift NETLIST=$(RELEASE)/$(DESIGN).v
+	$(MAKE) --no-print-directory four_state NETLIST=$(RELEASE)/$(DESIGN).v
+	$(MAKE) --no-print-directory trunk_layers DEF=$(RELEASE)/$(DESIGN).def
 	$(MAKE) --no-print-directory spare_map
 
 tool_versions:

@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
+The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. A fourth, of the metal-only fix for release 1.2, read the requirements, the plan, release 1.1's documents, RTL and sign-off configuration and the planned fix, and ran nothing. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
 
 First review
 ------------
@@ -242,3 +242,41 @@ Spare-cell revision
      - The spare build's figures are recorded first, and the run record explains each figure that moved.
      - runs spares-1 and release-2
 
+
+Metal-only fix revision
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6
+     - A row's first zone is fetched twice, and at the tightest legal spacing the repeat fetch writes the row set on the edge at which the lanes load it, so a flag set on "fetch not completed" fires on legal readout. The fetch also needs 5 cycles where the readout rule says 6, so a model of the rule disagrees with the RTL.
+     - serious
+     - Each gain set has a valid flag that a repeat fetch of the same entries leaves alone. The specification gives the fetch's own timing, and the model follows it.
+     - the bench on the new RTL (legal runs at 6 and 5 cycles keep ``STICKY[5]`` at 0, a row at 4 cycles sets it), release-3
+   * - R7
+     - Sign-off allows twelve bench runs, and the bench had twelve, while mutants seldom land on the few new lines.
+     - serious
+     - The rule-breaking cases go into existing runs, and three project faults (set term dropped, clear ignored, set on a repeat fetch) must each fail a run.
+     - the faults check, mutants and coverage of release-3
+   * - R8
+     - ``[frozen]`` taken the wrong way round: listing the signal metals would fail every fix net, and an ``except`` for spares that keep master and place matches nothing, which fails.
+     - serious
+     - ``layers`` holds TopMetal1, TopMetal2 and their vias, ``keep`` holds placement and the base layers, and there is no ``except``. The changed masks come from the GDS comparison.
+     - the frozen check of release-3, the changed-mask list
+   * - R9
+     - The new bit needs three flops in two domains. A hold flop on an always-running clock can change while the fabric copy loads it, a copy with an asynchronous ``hresetn`` breaks the rule for flops that reach ``hrdata``, a sticky flop on the raw ``pix_rst_n`` fails the reset crossing, and a field added last moves every bit of the status word.
+     - serious
+     - The hold loads on the snapshot's enable and the copy on the copy's, the copy has no reset and is masked as the others are, the sticky flop takes the synchronized reset, and the new field leads the word.
+     - equiv, crossings and the four-state runs of release-3
+   * - R10
+     - With the new RTL in ``rtl/``, make would follow it through the all-layer flow, and the project's scripts would pass on a layout that never goes to masks. A base taken from git history fails in a shallow clone.
+     - serious
+     - The base is rebuilt from the tree (the RTL difference reversed onto a copy) and held to the release-2 hashes, and every script, the views and CI read the fix's layout. The all-layer flow is a separate target.
+     - release-3 (base hashes in its record), CI

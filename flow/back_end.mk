@@ -6,6 +6,12 @@ FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 BACK_END_SHARED := $(FAST_LIBS) flow/back_end.mk
 FINAL := $(BUILD)/final
 
+# The released layout: release 1.1's final database with the metal-only fix (flow/fix.mk). The
+# hand-off views, the pictures, the spare map and the project's own checks read it.
+RELEASE_STAGE := eco
+RELEASE := $(BUILD)/$(RELEASE_STAGE)
+export RELEASE_STAGE
+
 # Layouts merged into the GDS
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -51,21 +57,22 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/merge_gds.py
 gds: $(FINAL)/$(DESIGN).gds
 
 # Picture of the routed layout
-$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
+$(RELEASE)/$(DESIGN).png: $(RELEASE)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=$(RELEASE_STAGE) PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RELEASE)/picture.log 2>&1
 
-$(FINAL)/$(DESIGN)_units.png: $(FINAL)/$(DESIGN).def flow/picture_units.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=final PICTURE=$@ \
-	  openroad -gui -no_init -no_splash -exit flow/picture_units.tcl > $(FINAL)/picture_units.log 2>&1
+$(RELEASE)/$(DESIGN)_units.png: $(RELEASE)/$(DESIGN).def flow/picture_units.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=$(RELEASE_STAGE) PICTURE=$@ \
+	  openroad -gui -no_init -no_splash -exit flow/picture_units.tcl > $(RELEASE)/picture_units.log 2>&1
 
-final_picture: $(FINAL)/$(DESIGN).png $(FINAL)/$(DESIGN)_units.png
+final_picture: $(RELEASE)/$(DESIGN).png $(RELEASE)/$(DESIGN)_units.png
 
 # Spare map of the routed block for the integration notes, which include the table from doc/
 .PHONY: spare_map
 spare_map: private override THREADS := $(BACK_END_THREADS)
-spare_map: $(FINAL)/$(DESIGN).odb
-	STAGE=spare_map $(call run_layout,flow/spare_map.tcl,$(BUILD)/spare_map.log)
+spare_map: $(RELEASE)/$(DESIGN).odb $(RELEASE)/reports/eco_spares.tsv
+	STAGE=spare_map SPARE_MAP_LAYOUT=$(RELEASE_STAGE) SPARE_MAP_USED=$(RELEASE)/reports/eco_spares.tsv \
+	  $(call run_layout,flow/spare_map.tcl,$(BUILD)/spare_map.log)
 	cp $(BUILD)/spare_map/spare_map.rst doc/spare_map.rst
 
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
@@ -85,14 +92,14 @@ write_view = STAGE=views VIEW=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/views
 
 .PHONY: views
 views: private override THREADS := $(BACK_END_THREADS)
-views: gds $(AGED_LIBS)
+views: fix $(AGED_LIBS)
 	@mkdir -p $(VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,liberty,$(corner)) &&) true
 	$(call write_view,abstract,typ_1p20V_25C)
 	$(call write_view,shift,typ_1p20V_25C)
-	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef $(VIEWS)/
-	python3 scripts/pin_order.py --def $(FINAL)/$(DESIGN).def --design $(DESIGN) --output $(VIEWS)/$(DESIGN).pins
-	$(MAKE) --no-print-directory power NETLIST=$(FINAL)/$(DESIGN).v SPEF=$(FINAL)/$(DESIGN).spef
+	cp $(RELEASE)/$(DESIGN).gds $(RELEASE)/$(DESIGN).v $(RELEASE)/$(DESIGN).spef $(VIEWS)/
+	python3 scripts/pin_order.py --def $(RELEASE)/$(DESIGN).def --design $(DESIGN) --output $(VIEWS)/$(DESIGN).pins
+	$(MAKE) --no-print-directory power NETLIST=$(RELEASE)/$(DESIGN).v SPEF=$(RELEASE)/$(DESIGN).spef
 	cp $(POWER_DIR)/idle.rpt $(VIEWS)/$(DESIGN)_power_idle.rpt
 	cp $(POWER_DIR)/full.rpt $(VIEWS)/$(DESIGN)_power_full.rpt
 	@ls $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef \

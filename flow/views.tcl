@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
-set final_dir [file join $::env(BUILD_DIR) final]
+set final_dir [file join $::env(BUILD_DIR) $::env(RELEASE_STAGE)]
 read_db [file join $final_dir $design.odb]
 
 # Libraries of one corner

@@ -373,7 +373,7 @@ class Netlist:
 
     def is_buffer(self, inst):
         master = self.design.components[inst]["master"]
-        return master.startswith(("sg13g2_buf", "sg13g2_inv")) and len(self.inputs(inst)) == 1
+        return master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")) and len(self.inputs(inst)) == 1
 
     def loads(self, net, seen=None):
         """Input pins on a net, through buffers."""

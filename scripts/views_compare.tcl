@@ -3,7 +3,7 @@
 set design $::env(DESIGN)
 set corner $::env(COMPARE_CORNER)
 set session $::env(COMPARE_SESSION)
-set final_dir [file join $::env(BUILD_DIR) final]
+set final_dir [file join $::env(BUILD_DIR) $::env(RELEASE_STAGE)]
 
 # Libraries of the corner
 # The kit ships SRAM fast views only at -55 C, and they serve the fast corners.
