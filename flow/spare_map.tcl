@@ -1,73 +1,17 @@
 # Spare map of the routed block: banks, their places and contents, and the clock nets near each
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir eco_spares.tcl]
 
-read_db [file join $::env(BUILD_DIR) final $design.odb]
+# The released layout, or a fix's with the table of the spares it uses
+set layout_stage final
+if {[info exists ::env(SPARE_MAP_LAYOUT)]} {
+  set layout_stage $::env(SPARE_MAP_LAYOUT)
+}
+read_db [file join $::env(BUILD_DIR) $layout_stage $design.odb]
 set block [ord::get_db_block]
-set fanout_limit 8
 
-# Clock roots that a spare flop may join: the ungated trunk of each clock port, or one unit's
-# root gate. A net below any other gate is enabled with its own registers and is not offered.
-set root_gates {
-  u_seq.u_root_gate.u_cell    sequencer
-  u_lane_gate.u_cell          {merge lanes}
-  u_fetch.u_root_gate.u_cell  {ratio fetch}
-  u_fitter.u_root_gate.u_cell {ratio fitter}
-  u_solver.u_root_gate.u_cell {ratio solver}
-  u_cfg.u_root_gate.u_cell    {configuration shadow}
-}
-
-proc is_tree_cell {master} {
-  foreach pattern $::clock_tree_masters {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The root of a clock net: the first root gate or clock port above it, and whether a gate other
-# than a root gate lies on the way
-proc net_root {net} {
-  set gated 0
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [list [[lindex [$net getBTerms] 0] getName] $gated]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list "" $gated]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set name [string map {\\ {}} [$inst getName]]
-    if {$master in $::clock_gate_cells} {
-      if {[dict exists $::root_gates $name]} {
-        return [list [dict get $::root_gates $name] $gated]
-      }
-      set gated 1
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_tree_cell $master]} {
-      set net [[lindex [input_pins $inst] 0] getNet]
-    } else {
-      return [list "" $gated]
-    }
-  }
-  return [list "" $gated]
-}
-
-proc input_pins {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
-# Registers by clock root, and the clock nets with a free load below each root. Trunk nets are
-# left out, since a fix wire on them would need the trunk rule.
+# Registers by clock root, and the clock nets below each root
 set scan_masters [dict values $scan_twins]
 set register_roots {}
 foreach inst [$block getInsts] {
@@ -79,53 +23,13 @@ foreach inst [$block getInsts] {
   lappend register_roots [list {*}[$inst getLocation] $root]
 }
 
-set leaves {}
-set full_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  lassign [net_root $net] root gated
-  if {$gated || $root eq ""} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getLocation]
-    }
-  }
-  if {[llength $loads] > 0 && [llength $loads] < $fanout_limit} {
-    lappend leaves [list $net $root $loads]
-  } elseif {[llength $loads] > 0} {
-    lappend full_nets [list $net $root $loads]
-  }
-}
+lassign [clock_leaves] leaves full_nets
 
 # The nearest net of a root with a free load, or else the nearest full one, which a fix splits
 proc nearest_leaf {x y root} {
   set best [nearest_net $::leaves $x $y $root]
   if {$best eq {}} {
     set best [nearest_net $::full_nets $x $y $root]
-  }
-  return $best
-}
-
-proc nearest_net {nets x y root} {
-  set best {}
-  set best_distance Inf
-  foreach leaf $nets {
-    lassign $leaf net leaf_root loads
-    if {$leaf_root ne $root} {
-      continue
-    }
-    foreach load $loads {
-      set distance [expr {hypot([lindex $load 0] - $x, [lindex $load 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best [list [$net getName] [llength $loads] $distance]
-        set best_distance $distance
-      }
-    }
   }
   return $best
 }
@@ -140,7 +44,7 @@ foreach inst [$block getInsts] {
   dict lappend banks $bank [list $x $y $kind [[$inst getMaster] getName] [$inst getName]]
 }
 if {[dict size $banks] == 0} {
-  error "no spare banks in the final layout"
+  error "no spare banks in the $layout_stage layout"
 }
 
 # Every bank must still hold what the spare step put in, ties included, each tie on its own spares
@@ -156,14 +60,14 @@ if {![regexp -line {^banks (\d+)$} $text -> placed_banks] || ![regexp -line {^ti
   error "no bank or tie count in $spares_report"
 }
 if {$placed_banks != [dict size $banks]} {
-  error "$placed_banks banks were placed, [dict size $banks] are in the final layout"
+  error "$placed_banks banks were placed, [dict size $banks] are in the $layout_stage layout"
 }
 set ties 0
 dict for {bank cells} $banks {
   incr ties [llength [lsearch -all -regexp [lmap cell $cells {lindex $cell 2}] {^tie}]]
 }
 if {$ties != $placed_ties} {
-  error "$placed_ties spare ties were placed, $ties are in the final layout"
+  error "$placed_ties spare ties were placed, $ties are in the $layout_stage layout"
 }
 set short 0
 dict for {bank cells} $banks {
@@ -180,7 +84,7 @@ dict for {bank cells} $banks {
     }
     set net [[[$block findInst $name] findITerm [expr {$kind eq "tiehi" ? [lindex $tie_cells 3] : [lindex $tie_cells 1]}]] getNet]
     foreach iterm [$net getITerms] {
-      if {![string match $spare_prefix* [[$iterm getInst] getName]]} {
+      if {![string match ${spare_prefix}${bank}_* [[$iterm getInst] getName]]} {
         puts "Tie $name also holds [[$iterm getInst] getName]"
         incr short
         break
@@ -188,8 +92,59 @@ dict for {bank cells} $banks {
     }
   }
 }
+
+# Spares in use by a fix are exactly those that the fix's table lists, and every other spare is as
+# the spare step left it.
+set used [dict create]
+if {[info exists ::env(SPARE_MAP_USED)]} {
+  set table [open $::env(SPARE_MAP_USED)]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name master bank role function
+    dict set used $name [list $master $bank $function]
+  }
+  close $table
+  if {[dict size $used] == 0} {
+    error "no spare in use in $::env(SPARE_MAP_USED)"
+  }
+}
+
+set free [dict create]
+dict for {bank cells} $banks {
+  foreach cell $cells {
+    lassign $cell x y kind master name
+    if {[string match tie* $kind]} {
+      continue
+    }
+    set placed [as_placed [$block findInst $name] $bank $kind]
+    if {[dict exists $used $name]} {
+      lassign [dict get $used $name] used_master used_bank
+      if {$used_master ne $master || $used_bank ne $bank} {
+        puts "Spare $name is listed as $used_master of $used_bank, but is $master of $bank"
+        incr short
+      } elseif {$placed} {
+        puts "Spare $name is listed in use, but is connected as the spare step left it"
+        incr short
+      }
+    } elseif {!$placed} {
+      puts "Spare $name is not connected as the spare step left it"
+      incr short
+    } else {
+      dict lappend free $bank $kind
+    }
+  }
+}
+foreach name [dict keys $used] {
+  if {![regexp "^${spare_prefix}(b\[0-9\]+)_" $name -> bank] || ![dict exists $banks $bank]
+      || [lsearch -exact -index 4 [dict get $banks $bank] $name] < 0} {
+    puts "Spare $name is listed in use but is not in the layout"
+    incr short
+  }
+}
 if {$short > 0} {
-  error "$short spare banks or ties differ from the spare step"
+  error "$short spare banks, ties or spares differ from the spare step and the fix"
 }
 
 set detail [open [file join $stage_dir spare_leaves.rpt] w]
@@ -223,6 +178,23 @@ foreach bank [lsort [dict keys $banks]] {
   }
 
   puts $detail [format "%s at %.1f %.1f um, %d cells" $bank [microns $x] [microns $y] [llength $cells]]
+  set kinds {}
+  foreach {kind master count} $spare_bank {
+    set left [llength [lsearch -all -exact [expr {[dict exists $free $bank] ? [dict get $free $bank] : {}}] $kind]]
+    if {$left > 0} {
+      lappend kinds "$kind $left"
+    }
+  }
+  puts $detail "  free: [join $kinds {, }]"
+  set in_use {}
+  foreach cell $cells {
+    set name [lindex $cell 4]
+    if {[dict exists $used $name]} {
+      set short_name [string range $name [string length ${spare_prefix}${bank}_] end]
+      lappend in_use [list $short_name [lindex [dict get $used $name] 2]]
+      puts $detail "  in use: $name ([lindex [dict get $used $name] 2])"
+    }
+  }
   foreach root [lsort -unique [concat [dict keys $near] [list pix_clk hclk]]] {
     set leaf [nearest_leaf $x $y $root]
     if {$leaf eq {}} {
@@ -235,7 +207,9 @@ foreach bank [lsort [dict keys $banks]] {
   set main_leaf [nearest_leaf $x $y $main]
   set trunk_leaf [nearest_leaf $x $y pix_clk]
   set hclk_leaf [nearest_leaf $x $y hclk]
-  lappend rows [list $bank [microns $x] [microns $y] [llength $cells] $main $main_leaf $trunk_leaf $hclk_leaf]
+  set free_count [expr {[dict exists $free $bank] ? [llength [dict get $free $bank]] : 0}]
+  lappend rows [list $bank [microns $x] [microns $y] [llength $cells] $main $main_leaf $trunk_leaf $hclk_leaf \
+    $free_count [lsort -index 0 $in_use]]
 }
 close $detail
 
@@ -260,19 +234,29 @@ proc leaf_text {leaf} {
   return [format "``%s`` (%d%s), %.0f um" [lindex $leaf 0] [lindex $leaf 1] $split [microns [lindex $leaf 2]]]
 }
 
+# A fix's map adds the free spares of each bank and those in use, with their function in the fix
 set map [open [file join $stage_dir spare_map.rst] w]
-puts $map ".. Generated by make spare_map (flow/spare_map.tcl) from the routed layout; not edited by hand."
+if {[dict size $used] == 0} {
+  puts $map ".. Generated by make spare_map (flow/spare_map.tcl) from the routed layout; not edited by hand."
+} else {
+  puts $map ".. Generated by flow/spare_map.tcl from the fix's routed layout and its table of used spares;\
+    not edited by hand."
+}
 puts $map ""
 puts $map ".. list-table::"
 puts $map "   :header-rows: 1"
 puts $map ""
-foreach title {bank "x, y (um)" cells "clock root with most registers within reach" \
-    "its nearest clock net with a free load, or a full one to split (loads), distance" "nearest on the ungated pix_clk tree" \
-    "nearest on the ungated hclk tree"} {
+set titles {bank "x, y (um)" cells "clock root with most registers within reach" \
+  "its nearest clock net with a free load, or a full one to split (loads), distance" "nearest on the ungated pix_clk tree" \
+  "nearest on the ungated hclk tree"}
+if {[dict size $used] > 0} {
+  lappend titles "free spares" "in use by the fix"
+}
+foreach title $titles {
   puts $map [format "   %s %s" [expr {$title eq "bank" ? "* -" : "  -"}] $title]
 }
 foreach row $rows {
-  lassign $row bank x y cells main main_leaf trunk_leaf hclk_leaf
+  lassign $row bank x y cells main main_leaf trunk_leaf hclk_leaf free_count in_use
   puts $map [format "   * - %s" $bank]
   puts $map [format "     - %.0f, %.0f" $x $y]
   puts $map [format "     - %d" $cells]
@@ -280,6 +264,15 @@ foreach row $rows {
   puts $map [format "     - %s" [leaf_text $main_leaf]]
   puts $map [format "     - %s" [leaf_text $trunk_leaf]]
   puts $map [format "     - %s" [leaf_text $hclk_leaf]]
+  if {[dict size $used] > 0} {
+    puts $map [format "     - %d" $free_count]
+    set cells_in_use [join [lmap item $in_use {format "%s (%s)" {*}$item}] ", "]
+    puts $map [format "     - %s" [expr {[llength $in_use] == 0 ? "none" : $cells_in_use}]]
+  }
 }
 close $map
 puts "Spare map: [dict size $banks] banks, [llength $leaves] clock nets with a free load, [llength $full_nets] full"
+if {[dict size $used] > 0} {
+  set used_banks [lsort -unique [lmap {name item} $used {lindex $item 1}]]
+  puts "Spares in use by the fix: [dict size $used] in [llength $used_banks] banks"
+}
