@@ -64,7 +64,7 @@ endef
 # A constraint that matches nothing fails the stage that read it
 unmatched_constraints = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 
-.PHONY: all base_rtl kit synth picture check_floorplan equiv early check bench_four_state signoff test_model test_kit signoff_ci tool_versions clean FORCE \
+.PHONY: all base_rtl kit synth picture check_floorplan equiv equiv_layout early check bench_four_state signoff test_model test_kit signoff_ci tool_versions clean FORCE \
   $(LAYOUT_STAGES)
 all: place_detail
 
@@ -177,7 +177,11 @@ check_floorplan: fix
 	  --start $(BUILD)/pdn/$(DESIGN).def --placed $(RELEASE)/$(DESIGN).def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending signoff/pending
 
-# Equivalence of the fix's routed netlist and the RTL
+# Equivalence of the fix's netlists and the RTL
+# The equivalence checker did not decide a routed netlist of this block against the RTL within its
+# budget (release 1.1's or the fix's), while it proves a synthesized or placed one in under a minute.
+# So it proves the new RTL's synthesized netlist, the one that the fix's patch is derived from, and
+# sign-off's own equivalence check proves the fix's routed netlist equal to that netlist.
 # Scan is held off, and the scan outputs, which the RTL ties low until the chains are stitched, are
 # left out of both. The reference is written from the RTL alone, so that no synthesis result enters it.
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
@@ -192,9 +196,12 @@ $(BUILD)/equiv/reference/$(DESIGN).v: RTL_FILES := $(DESIGN_RTL_FILES)
 $(BUILD)/equiv/reference/$(DESIGN).v: $(BUILD)/equiv/reference/inputs.sha256
 	$(call write_reference,$@,$(EQUIV_REMOVED_PORTS),$(@D)/reference.log)
 
-equiv: fix $(BUILD)/equiv/reference/$(DESIGN).v
-	$(call equiv_job,$(BUILD)/equiv/job/equiv.yaml,$(BUILD)/equiv/reference/$(DESIGN).v,$(RELEASE)/$(DESIGN).v,$(BUILD)/synth/stages)
+equiv: synth_fix $(BUILD)/equiv/reference/$(DESIGN).v
+	$(call equiv_job,$(BUILD)/equiv/job/equiv.yaml,$(BUILD)/equiv/reference/$(DESIGN).v,$(FIX_SYNTH),$(BUILD)/synth_fix/stages)
 	$(call prove_equal,$(BUILD)/equiv/job/equiv.yaml)
+
+equiv_layout: fix
+	signoff run signoff/$(DESIGN).toml --only equiv --out build/signoff_equiv -j $(THREADS)
 
 # Constraints and taps on the fix's layout, in every mode and corner
 early: fix
@@ -325,8 +332,8 @@ power: $(KIT)/graded
 # Tests of every landing
 # Each step logs to build/check. The layout checks need the flow, so they are failed unrun when it fails.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CHECK_STEPS := test_model test_kit signoff_ci bench_four_state fix check_floorplan scan_shift equiv early
-FLOW_STEPS := check_floorplan scan_shift equiv early
+CHECK_STEPS := test_model test_kit signoff_ci bench_four_state fix check_floorplan scan_shift equiv equiv_layout early
+FLOW_STEPS := check_floorplan scan_shift equiv_layout early
 CHECK_LOGS := build/check
 
 test_model:
