@@ -383,15 +383,17 @@ trunk_layers:
 	python3 scripts/check_trunk_layers.py --def $(DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --clocks $(TRUNK_CLOCKS)
 
-# Whole sign-off of a clean build, with the project's own scripts on the final netlist
+# Whole sign-off of a clean build, with the project's own scripts on the fix's netlist and layout
 # The views come first, because sign-off holds the committed ones against them. Their target also
-# runs the power step on the final netlist, so it is not repeated here.
+# runs the power step on the fix's netlist, so it is not repeated here.
 signoff: views
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(RELEASE)/$(DESIGN).v
 	$(MAKE) --no-print-directory four_state NETLIST=$(RELEASE)/$(DESIGN).v
 	$(MAKE) --no-print-directory trunk_layers DEF=$(RELEASE)/$(DESIGN).def
 	$(MAKE) --no-print-directory spare_map
+	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory masks
 
 tool_versions:
 	@$(tool_versions)

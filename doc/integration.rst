@@ -22,32 +22,32 @@ Clocks
      - ``hclk`` mean arrival
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 2.479 ns
-     - 0.069 ns
-     - 1.139 ns
-     - 0.097 ns
+     - 2.480 ns
+     - 0.068 ns
+     - 1.140 ns
+     - 0.274 ns
    * - ``slow_1p08V_125C_aged``
-     - 2.552 ns
-     - 0.069 ns
-     - 1.171 ns
-     - 0.100 ns
+     - 2.553 ns
+     - 0.068 ns
+     - 1.172 ns
+     - 0.282 ns
    * - ``typ_1p20V_25C``
-     - 1.547 ns
-     - 0.051 ns
+     - 1.548 ns
+     - 0.052 ns
      - 0.746 ns
-     - 0.054 ns
+     - 0.159 ns
    * - ``fast_1p32V_m40C``
      - 1.015 ns
      - 0.045 ns
      - 0.521 ns
-     - 0.025 ns
+     - 0.090 ns
    * - ``fast_1p32V_m40C_aged``
-     - 1.042 ns
+     - 1.043 ns
      - 0.047 ns
-     - 0.534 ns
-     - 0.026 ns
+     - 0.535 ns
+     - 0.092 ns
 
-Over all 6,237 registers, sign-off's clock check gives a largest skew of 0.249 ns and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``). The figures come from run spares-1, the layout of release 1.1. Its tree was built anew around the spare banks, with 698 buffers in place of 779, and ``pix_clk`` arrives 0.33 to 0.35 ns later at the slow corners than in release 1.0 (2.207 ns at ``slow_1p08V_125C_aged``) and ``hclk`` 0.14 to 0.15 ns earlier, so a top level balanced to release 1.0 must be balanced again.
+The figures come from run fix-1, the layout of release 1.2. Its tree is release 1.1's, which was built anew around the spare banks (698 buffers in place of 779), so ``pix_clk`` arrives 0.33 to 0.35 ns later at the slow corners than in release 1.0 (2.207 ns at ``slow_1p08V_125C_aged``) and ``hclk`` 0.14 to 0.15 ns earlier, and a top level balanced to release 1.0 must be balanced again. The fix moved the mean arrivals by at most 1 ps. Its ten flops are clocked through spare clock gates below leaf nets, so they see the clock later than the tree's registers. One of them, the fabric copy of ``STICKY[5]`` (``spare_b33_flop_0``), feeds ``hrdata[5]``, and it raised the ``hclk`` port skew from 0.100 ns to 0.282 ns at ``slow_1p08V_125C_aged``. ``hrdata[5]`` thus leaves up to 0.28 ns later than the other ``hrdata`` bits, well inside its 10 ns budget. Over all registers, sign-off's clock check gives a largest skew of 0.518 ns, where release 1.1 had 0.249 ns, for the same reason, and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``).
 
 Resets
 ------
@@ -80,12 +80,12 @@ Inputs are characterized with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
 Readout timing rules
 --------------------
 
-The readout must follow the order HG, LG, OV within each row and mark frames with ``rd_sof`` and ``rd_eof``. A frame without ``rd_eof`` is merged but not fitted, starts no solve, and keeps a configuration update waiting until a later frame ends properly. The first OV beat of a row must come at least 6 cycles after the last OV beat of the row before, which any HG and LG reads of 3 beats or more give. After ``rd_eof`` the ratio solver needs about 8,700 cycles, and a frame that starts earlier is merged on the old table and not fitted.
+The readout must follow the order HG, LG, OV within each row and mark frames with ``rd_sof`` and ``rd_eof``. A frame without ``rd_eof`` is merged but not fitted, starts no solve, and keeps a configuration update waiting until a later frame ends properly. The first OV beat of a row must come at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat, which HG and LG reads of 3 beats or more each give. From release 1.2 a row that comes too early for its gains to be fetched sets ``STICKY[5]`` (``GAINS_LATE``), and its first zone is merged with the gains fetched before. The bit reads 0 on readout that keeps the rule, and software that polls ``STICKY`` can discard a frame that set it. The specification's Ratio fetch section gives the exact timing (the hardware itself needs 5 cycles). After ``rd_eof`` the ratio solver needs about 8,700 cycles, and a frame that starts earlier is merged on the old table and not fitted.
 
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement. The 134 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement. The 134 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Release 1.2 uses ten of them, which stay unscanned with ``SCE`` and ``SCD`` tied low, and its chains are those of release 1.1. The faults of those ten flops and their seven spare clock gates are therefore not tested by scan, nor are those of the fix's gates whose paths end only at them, which is every gate of the fix but the two in front of ``hrdata[5]``. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +143,43 @@ The block holds 67 banks of spare cells for metal-only fixes, 1,876 cells in all
 
 .. include:: spare_map.rst
 
-A fix is asked for as a change to the frozen RTL, with the failing test, report or review finding that shows the need, and with the signals and the registers it touches. It is made on the database of the release that went to masks, which the release record identifies by the SHA-256 of its DEF and GDS, and which ``make gds`` rebuilds exactly from the release commit. The change is synthesized, and its logic is mapped onto spares of the banks nearest the registers it touches. Only the metal and via layers change, and the spares are used where they stand. The fix has its own sign-off configuration with the same limits and a frozen table, and its GDS must equal the released one on every layer below Metal1. A fix that uses a spare flop leaves the scan chains as they are, unless its record says otherwise and updates the chain table above.
+A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks, which ``make fix`` rebuilds from the tree (release 1.1's RTL is the current RTL with ``eco/late_gain.patch`` reversed) and holds to the SHA-256 of its DEF and GDS in the release record before it patches anything. The new RTL is synthesized by the release's script, ``scripts/eco_patch.py`` takes the fan-in cones of the registers and outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. The fix's sign-off configuration holds placement, base layers, pins, pin order, outline and the top metals to the released layout.
+
+Release 1.2 is the first such fix. It adds the late-gain flag ``STICKY[5]`` with 37 spares in 8 banks (20 gates, 10 flops and 7 clock gates), and the map above shows them as used. ``eco/patch_report.rst`` lists every spare used with its function and pins, the nets cut and joined, and the five other nets that the router moved to make room. The new flops' clock gates joined ungated leaf nets of ``pix_clk`` and ``hclk`` that had a free load, so no net was split, and the fix needed no diode and no hold buffer.
+
+Masks to make
+~~~~~~~~~~~~~
+
+A metal-only order for release 1.2 makes the masks below and reuses every other mask of release 1.1. The layouts of both releases were compared layer by layer (``make masks``, report ``eco/masks.rst``, run fix-1), and every layer below Metal1 and TopVia1, TopMetal1, TopVia2 and TopMetal2 are as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - area of difference (um2)
+   * - Metal1
+     - 141.5
+   * - Via1
+     - 7.3
+   * - Metal2
+     - 399.7
+   * - Via2
+     - 15.8
+   * - Metal3
+     - 911.4
+   * - Via3
+     - 6.3
+   * - Metal4
+     - 980.4
+   * - Via4
+     - 5.1
+   * - Metal5
+     - 828.8
 
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.055% (0.67 mV at 1.20 V) from those pins to the worst cell at the workload's 13.4 mW, with ideal supplies at the pins (runs closure-1 and release-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.94% (35.3 mV) of the 3% per rail at the block's pins.
+The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.050% (0.59 mV at 1.20 V) from those pins to the worst cell at the workload's 13.6 mW, with ideal supplies at the pins (run fix-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.95% (35.4 mV) of the 3% per rail at the block's pins.
 
 Metal fill and density
 ----------------------
@@ -256,7 +287,7 @@ The views leave out the input driving cell, since the top level's own drivers co
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
 
-``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). Setup of an output is its late clock to output, and hold its early one.
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Setup of an output is its late clock to output, and hold its early one.
 
 .. list-table::
    :header-rows: 1

@@ -377,3 +377,5 @@ The spare clock gate delays the spare flops' clock by about 0.09 ns at the fast 
 The spare flops stay outside the scan chains, with ``SCE`` and ``SCD`` tied low. The scan swap, the stitching, the chain check of the scan shift run and the floorplan check know them by the prefix ``spare_``, leave them out and report them apart. Full scan therefore covers the logic's flops, and the 134 spare flops are not scanned. A fix that uses a spare flop leaves the chain table as it is, and the faults of that flop go untested by scan. Linking it into a chain would change a chain's length and order, so such a fix must state that and update the chain table in the integration notes.
 
 A metal-only fix may change Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them (Via1 to Via4, TopVia1 and TopVia2), outside the cells' own shapes. It may not change any layer below Metal1 (the wells, Activ, GatPoly, the implants and the contacts), the cells' own Metal1, or the place and orientation of any cell, so the spares are used where they stand.
+
+The first such fix is release 1.2, which adds ``STICKY[5]`` (see Ratio fetch). Its patch is 20 gates and 10 flops on 37 spares of 8 banks, the flops clocked by 7 spare clock gates on ungated leaf nets with a free load, and it changes Metal1 to Metal5 and Via1 to Via4 only. The integration notes list the spares it uses and the masks it changes.
