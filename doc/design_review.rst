@@ -263,7 +263,7 @@ Metal-only fix revision
    * - R7
      - Sign-off allows twelve bench runs, and the bench had twelve, while mutants seldom land on the few new lines.
      - serious
-     - The rule-breaking cases go into existing runs, and three project faults (set term dropped, clear ignored, set on a repeat fetch) must each fail a run.
+     - The rule-breaking cases go into existing runs, and four project faults (set term dropped, clear ignored, set on a repeat fetch, and a set marked valid by a fetch started before the row change) must each fail a run.
      - the faults check, mutants and coverage of release-3
    * - R8
      - ``[frozen]`` taken the wrong way round: listing the signal metals would fail every fix net, and an ``except`` for spares that keep master and place matches nothing, which fails.

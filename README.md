@@ -8,7 +8,7 @@ The picture is the routed layout of release 1.2 (run fix-1), drawn by `flow/pict
 
 ## Targets and results
 
-Figures come from run fix-1, the whole sign-off of release 1.2's layout (release 1.1's base with the metal-only fix), which gave SIGNOFF PASS. They are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-fix-1.rst](runs/2026-12-21-fix-1.rst) gives setup and hold for each mode and corner against release 1.1, and where each margin went.
+Figures come from run fix-1 (the tree of commit 2ae1a89), the whole sign-off of release 1.2's layout (release 1.1's base with the metal-only fix), which gave SIGNOFF PASS. Run release-3 rebuilt release 1.2 from a clean clone of the release commit 2bad7b4, and its sign-off gave SIGNOFF PASS with the same figures and the same DEF and GDS ([runs/2026-12-21-release-3.rst](runs/2026-12-21-release-3.rst)). They are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-fix-1.rst](runs/2026-12-21-fix-1.rst) gives setup and hold for each mode and corner against release 1.1, and where each margin went.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Closed: the specification, the reference model, the RTL at full size, the self-c
 
 Open: the starting utilization (above), and a mutant score with little margin. Sign-off catches 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%). Of the three overall survivors, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. Two more drawn mutants are proved equivalent, and either would count as a survivor if its proof did not end within sign-off's time limit. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 18 ps of optimism on AHB input hold, which the integration notes ask the top level to add as margin.
 
-The equivalence checker does not decide a routed netlist of this block against the RTL within its budget (the fix's and release 1.1's were left undecided after 25 minutes), so CI chains two proofs: the checker proves the new RTL's synthesized netlist, and sign-off's equivalence check proves the fix's routed netlist equal to it. The whole flow on the new RTL (`make next_gds`), which a later base-layer revision would take, is not signed off.
+The equivalence checker does not decide a routed netlist of this block against the RTL within its budget (the fix's and release 1.1's were left undecided after 25 minutes), so CI chains two proofs: the checker proves the new RTL's synthesized netlist, and sign-off's equivalence check proves the fix's routed netlist equal to it. The whole flow on the new RTL (`make next_gds`), which a later base-layer revision would take, is not signed off. It ran once to GDS with no router violation (run release-3), and sign-off was not run on that layout.
 
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels inside the block. The integration notes give the chip's grid its share.
 
@@ -54,7 +54,9 @@ Release 1.2 adds the sticky status bit `STICKY[5]` (`GAINS_LATE`). A readout tha
 - The bench has rule-breaking rows at 3 and 4 cycles and legal rows at 5 and 6 cycles in its existing twelve runs, and four project faults on the new lines must each fail a run.
 - The views, the spare map and the integration notes are written from the fix's layout.
 
-A second clean build (CI's) gave the same release 1.2 DEF and GDS. The record is [runs/2026-12-21-fix-1.rst](runs/2026-12-21-fix-1.rst).
+Release 1.2 is commit 2bad7b4 (tag `v1.2`). Run release-3 rebuilt it from a clean clone with `make signoff`, which built the base, held it to the release-2 hashes, made the fix and gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built, and the project's own scripts passed on the fix's netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build, and CI passed on the release commit in 13 minutes. CI's second clean clone gave the same base and release 1.2 DEF and GDS, whose SHA-256 the record [runs/2026-12-21-release-3.rst](runs/2026-12-21-release-3.rst) gives. The figures before and after the fix, and where each margin that moved went, are in [runs/2026-12-21-fix-1.rst](runs/2026-12-21-fix-1.rst). The commits after the release commit change only the run records and notes.
+
+Still open: the starting utilization and the mutant margin, as above.
 
 ## Release 1.1
 
