@@ -6,9 +6,9 @@ FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 BACK_END_SHARED := $(FAST_LIBS) flow/back_end.mk
 FINAL := $(BUILD)/final
 
-# The released layout: release 1.1's final database with the metal-only fix (flow/fix.mk). The
-# hand-off views, the pictures, the spare map and the project's own checks read it.
-RELEASE_STAGE := eco
+# The released layout: the final database of the whole flow. The hand-off views, the pictures, the
+# spare map and the project's own checks read it. The metal-only fix stage (flow/fix.mk) starts from it.
+RELEASE_STAGE := final
 RELEASE := $(BUILD)/$(RELEASE_STAGE)
 export RELEASE_STAGE
 
@@ -70,9 +70,8 @@ final_picture: $(RELEASE)/$(DESIGN).png $(RELEASE)/$(DESIGN)_units.png
 # Spare map of the routed block for the integration notes, which include the table from doc/
 .PHONY: spare_map
 spare_map: private override THREADS := $(BACK_END_THREADS)
-spare_map: $(RELEASE)/$(DESIGN).odb $(RELEASE)/reports/eco_spares.tsv
-	STAGE=spare_map SPARE_MAP_LAYOUT=$(RELEASE_STAGE) SPARE_MAP_USED=$(RELEASE)/reports/eco_spares.tsv \
-	  $(call run_layout,flow/spare_map.tcl,$(BUILD)/spare_map.log)
+spare_map: $(RELEASE)/$(DESIGN).odb
+	STAGE=spare_map SPARE_MAP_LAYOUT=$(RELEASE_STAGE) $(call run_layout,flow/spare_map.tcl,$(BUILD)/spare_map.log)
 	cp $(BUILD)/spare_map/spare_map.rst doc/spare_map.rst
 
 # Hand-off views: GDS, LEF, a timing view per corner, netlist, SPEF, constraints per mode, pin
@@ -92,7 +91,7 @@ write_view = STAGE=views VIEW=$(1) VIEW_CORNER=$(2) $(call run_layout,flow/views
 
 .PHONY: views
 views: private override THREADS := $(BACK_END_THREADS)
-views: fix $(AGED_LIBS)
+views: gds $(AGED_LIBS)
 	@mkdir -p $(VIEWS)
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,liberty,$(corner)) &&) true
 	$(call write_view,abstract,typ_1p20V_25C)

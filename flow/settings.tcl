@@ -10,8 +10,9 @@ set core_margin 10.0
 set site CoreSite
 set plan_min_core {2240 1180}
 
-# Outline fixed at RTL freeze, as the measured area gave it at 53%
-set frozen_outline {2742.72 1375.92}
+# Outline of release 2.0, fixed at its RTL freeze, as its synthesized netlist gave it at 53%
+# (releases 1.0 to 1.2 used 2742.72 x 1375.92 um)
+set frozen_outline {2694.24 1349.46}
 set signal_layers {Metal1 Metal5}
 
 # Tracks on the cells' own grid, which the kit's defaults miss

@@ -8,7 +8,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -76,9 +75,11 @@ class Def:
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = tuple(int(value) / self.units for value in die.groups())
         self.rows = []
+        self.site_width = None
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
             self.rows.append((x / self.units, y / self.units, (x + count_x * step_x) / self.units))
+            self.site_width = step_x / self.units
         self.components = {}
         for statement in self.statements(text, "COMPONENTS"):
             tokens = statement.split()
@@ -128,12 +129,15 @@ class Def:
             return []
         return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
 
+    def row_height(self):
+        heights = sorted({row[1] for row in self.rows})
+        return min(upper - lower for lower, upper in zip(heights, heights[1:]))
+
     def core(self):
         """The box of the rows, which fill the core."""
         heights = sorted({row[1] for row in self.rows})
-        row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
         return (min(row[0] for row in self.rows), heights[0], max(row[2] for row in self.rows),
-                heights[-1] + row_height)
+                heights[-1] + self.row_height())
 
 
 def read_pending(path):
@@ -218,9 +222,14 @@ def check_floorplan(checks, start, placed, masters, settings):
             area += master["size"][0] * master["size"][1]
     utilization = 100.0 * area / core_area
     target = float(settings["core_utilization"])
-    print(f"utilization at the start of placement {utilization:.2f}% (target {target:.1f}%)")
-    checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%",
+
+    # The core snaps to whole rows and sites, so the target holds within one row and one site
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    tolerance = target * (start.row_height() / core_height + start.site_width / core_width)
+    print(f"utilization at the start of placement {utilization:.2f}% (target {target:.1f}% within {tolerance:.2f})")
+    checks.expect(abs(utilization - target) <= tolerance,
+                  f"utilization {utilization:.2f}% is not within {tolerance:.2f} of {target}%",
                   key="utilization")
 
     # Spare cells come after global placement and do not count toward the target

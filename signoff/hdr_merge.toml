@@ -6,20 +6,11 @@ design = "design.json"
 kit = "build/kit"
 build = "build/hdr_merge"
 
-# Release 1.2 is a metal-only fix on release 1.1's final layout. The layout is the fix's, and the
-# netlist that it must equal is the new RTL's, synthesized by the release's script.
+# Release 2.0 is the whole flow on rtl/: its synthesized netlist and final layout
 [files]
-synth = "$build/synth_fix/hdr_merge.v"
-def = "$build/eco/hdr_merge.def"
-gds = "$build/eco/hdr_merge.gds"
-
-# Only metal and via wiring may change. Every cell keeps its master and place, and the supply
-# layers above Metal5 stay as they are.
-[frozen]
-start = "$build/final/hdr_merge.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "release 1.2 is made on release 1.1's base layers, and its power grid layers are held as well"
+synth = "$build/synth/hdr_merge.v"
+def = "$build/final/hdr_merge.def"
+gds = "$build/final/hdr_merge.gds"
 
 # Modes
 # The SDC picks its clocks, budgets and case analysis from SIGNOFF_MODE
@@ -108,9 +99,9 @@ reason = "configuration fields are held while req or ack is high and loaded into
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.status_hold", "spare_b23_flop_1"]
-to = ["u_cfg.status_copy", "spare_b33_flop_0"]
-reason = "the status word is held from its capture until the fabric side has taken it on the synchronized acknowledge; the two spare flops are the hold and the copy of the late-gain bit, clocked by spare gates on the snapshot's enable and on the copy's enable"
+from = ["u_cfg.status_hold"]
+to = ["u_cfg.status_copy"]
+reason = "the status word is held from its capture until the fabric side has taken it on the synchronized acknowledge"
 
 # Inputs that the AHB-Lite slave ignores
 [[allow]]
