@@ -6,11 +6,17 @@ ECO_DIFF ?= eco/rtl.patch
 FIX_STAGE ?= eco
 FIX := $(BUILD)/$(FIX_STAGE)
 
-# The base must be release 2.0 exactly, as its release record gives it
-BASE_RECORD := runs/2026-12-21-release-4.rst
+# The base must be release 2.0 exactly, as its release record gives it. Until that record is
+# written, a test of the stage names a record of its own hashes, kept outside the repository.
+BASE_RECORD ?= runs/2026-12-21-release-4.rst
 BASE_CHECK := $(BUILD)/base_check/passed
 
-$(BASE_CHECK): $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BASE_RECORD)
+# The stamp names the record too, so that a check passed on one record is never taken for another
+$(BUILD)/base_check/inputs.sha256: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BASE_RECORD) FORCE
+	$(content_stamp)
+
+$(BASE_CHECK): $(BUILD)/base_check/inputs.sha256
+	@rm -f $@
 	@mkdir -p $(@D)
 	@sed -n 's|^ *\([0-9a-f]\{64\}\)  build/hdr_merge/final/\(hdr_merge\.[a-z]*\)$$|\1  \2|p' $(BASE_RECORD) > $(@D)/expected.sha256
 	@[[ $$(wc -l < $(@D)/expected.sha256) -eq 2 ]] || { echo "the base record gives no DEF and GDS hashes"; exit 1; }
