@@ -22,6 +22,7 @@ exec python3 [file join $flow_dir .. scripts eco_json.py] --patch $::env(ECO_PAT
 source $patch_script
 puts "Patch from $patch_generator: [llength $patch_gates] gates, [llength $patch_flops] flops,\
   [llength $patch_drives] drives"
+set patch_empty [expr {[llength $patch_gates] + [llength $patch_flops] + [llength $patch_drives] == 0}]
 
 # Cells and connections of the base
 # Only the pins that this script moves may differ at the end, and no cell may be added, moved or resized.
@@ -441,13 +442,16 @@ dict for {id name} $chosen {
 
 # Edits
 # Routing opens an incremental session first, so that the edits below are routed at its end. Every
-# pin moved is logged, and the nets on both sides are routed anew.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
-layout_hook route_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# pin moved is logged, and the nets on both sides are routed anew. An empty patch opens no session,
+# so that the database reaches the checks below exactly as the base left it.
+if {!$patch_empty} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+  layout_hook route_layers
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
 
 set edits {}
 set touched {}
@@ -729,8 +733,12 @@ proc repair_fix_antennas {} {
   }
 }
 
-reroute $touched
-repair_fix_antennas
+if {$patch_empty} {
+  puts "Empty patch: no spare used and no net routed"
+} else {
+  reroute $touched
+  repair_fix_antennas
+}
 
 # Nothing but the moved pins may differ from the base
 proc check_cells {} {
@@ -985,16 +993,25 @@ foreach name [lsort [dict keys $used]] {
     lappend flop_clocks [plain $name]/CLK
   }
 }
+# The timer stops with an error on an empty pin list, so a fix without spare inputs or without
+# flops leaves the matching reports out.
+set fix_pins [fix_inputs]
 foreach corner $timing_corners {
   set file [file join $report_dir fix_paths_$corner.rpt]
-  file delete $file
+  close [open $file w]
   foreach delay {max min} {
-    report_checks -corner $corner -path_delay $delay -through [get_pins [fix_inputs]] -group_path_count 100 \
-      -endpoint_path_count 1 -format end >> $file
-    report_checks -corner $corner -path_delay $delay -from [get_pins $flop_clocks] -group_path_count 100 \
-      -endpoint_path_count 1 -format end >> $file
-    report_checks -corner $corner -path_delay $delay -through [get_pins [fix_inputs]] -group_path_count 3 \
-      -format full_clock_expanded >> $file
+    if {[llength $fix_pins] > 0} {
+      report_checks -corner $corner -path_delay $delay -through [get_pins $fix_pins] -group_path_count 100 \
+        -endpoint_path_count 1 -format end >> $file
+    }
+    if {[llength $flop_clocks] > 0} {
+      report_checks -corner $corner -path_delay $delay -from [get_pins $flop_clocks] -group_path_count 100 \
+        -endpoint_path_count 1 -format end >> $file
+    }
+    if {[llength $fix_pins] > 0} {
+      report_checks -corner $corner -path_delay $delay -through [get_pins $fix_pins] -group_path_count 3 \
+        -format full_clock_expanded >> $file
+    }
   }
 }
 

@@ -91,6 +91,7 @@ $(ECO_PATCH): $(FIX)/patch_inputs.sha256
 patch: $(ECO_PATCH)
 
 # The patch on the spares of the routed base, with only the changed nets routed again
+# An empty patch uses no spare and routes nothing, so its DEF, GDS, netlist and timing are the base's.
 $(FIX)/inputs.sha256: $(ECO_PATCH) $(FINAL)/$(DESIGN).odb flow/eco.tcl flow/eco_spares.tcl scripts/eco_json.py \
   $(BACK_END_SHARED) $(FLOW_SHARED) $(SDC_SOURCES) $(KIT_FILES) FORCE
 	$(content_stamp)

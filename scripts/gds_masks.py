@@ -111,18 +111,21 @@ def main():
              f"The fix's layout is compared with the base by a flat XOR of each of the {len(pairs)} layer and "
              f"datatype pairs of either. {len(rows)} differ, {len(metal)} of them in Metal1 to Metal5 and Via1 to "
              f"Via4, which a metal-only fix may change.", ""]
+    if not rows:
+        lines += ["No layer differs, so the fix needs no new mask.", ""]
     if rows:
         lines += rst_table(["layer", "GDS layer/datatype", "area of difference (um2)", "shapes", "verdict"],
                            [[name, f"{layer}/{datatype}", f"{area:.3f}", count,
                              "metal of the fix" if may_change else "must not change"]
                             for layer, datatype, name, area, count, may_change in rows])
-    lines += ["Every other layer is unchanged: " + ", ".join(f"{names.get(pair, 'unnamed')} ({pair[0]}/{pair[1]})"
+    lines += [("Every other layer" if rows else "Every layer") + " is unchanged: " + ", ".join(f"{names.get(pair, 'unnamed')} ({pair[0]}/{pair[1]})"
                                                           for pair in pairs if pair not in changed) + ".", ""]
     if not failures:
         lines += ["So every layer below Metal1, and TopVia1, TopMetal1, TopVia2 and TopMetal2, is as released.", ""]
     with open(args.output, "w") as report:
         report.write("\n".join(lines))
-    print(f"{len(rows)} of {len(pairs)} layers differ, {len(failures)} of them outside the metal of the fix")
+    print(f"{len(rows)} of {len(pairs)} layers differ, {len(failures)} of them outside the metal of the fix"
+          + ("" if rows else ": no mask changed"))
     if failures:
         print(f"layers outside Metal1 to Metal5 and Via1 to Via4 differ: {', '.join(failures)}", file=sys.stderr)
         sys.exit(1)
