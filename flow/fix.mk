@@ -1,7 +1,8 @@
 # Metal-only fix stage on release 2.0's final database
 # rtl/ stays release 2.0's RTL. A fix is an RTL difference, applied to a copy of rtl/ and synthesized.
 # Its logic patch comes from the two netlists, goes onto the spares of the routed base, and only the
-# changed nets are routed again. FIX_STAGE gives a second difference a folder of its own.
+# changed nets are routed again. FIX_STAGE gives a second difference a folder of its own, as for
+# the stage's own test difference (ECO_DIFF=eco/tests/test_flag.patch FIX_STAGE=eco_test).
 ECO_DIFF ?= eco/rtl.patch
 FIX_STAGE ?= eco
 FIX := $(BUILD)/$(FIX_STAGE)
@@ -92,6 +93,8 @@ patch: $(ECO_PATCH)
 
 # The patch on the spares of the routed base, with only the changed nets routed again
 # An empty patch uses no spare and routes nothing, so its DEF, GDS, netlist and timing are the base's.
+# The router hook of this step is also an input of every layout stage (FLOW_SHARED), so a change to
+# it reruns the whole flow from the floorplan.
 $(FIX)/inputs.sha256: $(ECO_PATCH) $(FINAL)/$(DESIGN).odb flow/eco.tcl flow/eco_spares.tcl scripts/eco_json.py \
   $(BACK_END_SHARED) $(FLOW_SHARED) $(SDC_SOURCES) $(KIT_FILES) FORCE
 	$(content_stamp)
@@ -119,7 +122,7 @@ $(FIX)/$(DESIGN).gds: $(FIX)/$(DESIGN).def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --output $@ > $(FIX)/gds.log 2>&1
 
-# Masks that a metal-only order must make: the two GDS compared layer by layer, in about five minutes
+# Masks that a metal-only order must make: the two GDS compared layer by layer, in about seven minutes
 $(FIX)/reports/masks.rst: $(FINAL)/$(DESIGN).gds $(FIX)/$(DESIGN).gds scripts/gds_masks.py
 	python3 scripts/gds_masks.py --base $(FINAL)/$(DESIGN).gds --fix $(FIX)/$(DESIGN).gds --threads $(BACK_END_THREADS) \
 	  --output $@ > $(FIX)/masks.log 2>&1 || { tail -n 20 $(FIX)/masks.log; exit 1; }

@@ -146,7 +146,7 @@ def find_changes(base, new, arguments):
     if problems:
         for problem in problems:
             log(f'ERROR: {problem}')
-        raise PatchError(f'{len(problems)} differences that a patch cannot take')
+        raise PatchError(f'{len(problems)} difference{"s" if len(problems) > 1 else ""} that a patch cannot take')
     return new_registers, changed_outputs, guides
 
 

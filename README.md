@@ -116,6 +116,6 @@ The project needs the sign-off command `signoff` (its checks are the project's s
 | `flow/` | layout scripts, one per stage, and their settings |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `views/` | committed hand-off views of the released layout, written by `make views` |
-| `eco/` | the RTL difference of release 1.2 against 1.1, and the fix's generated patch report and mask list |
+| `eco/` | the RTL difference of release 1.2 against 1.1 with that fix's patch report and mask list, the difference of the next fix against release 2.0 (`rtl.patch`, empty so far), and the fix stage's test difference (`tests/`) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
