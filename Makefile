@@ -54,7 +54,7 @@ endef
 # A constraint that matches nothing fails the stage that read it
 unmatched_constraints = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 
-.PHONY: all kit synth picture check_floorplan equiv early check bench_four_state signoff test_model test_kit signoff_ci tool_versions clean FORCE \
+.PHONY: all kit synth picture check_floorplan equiv equiv_layout early check bench_four_state signoff test_model test_kit signoff_ci tool_versions clean FORCE \
   $(LAYOUT_STAGES)
 all: place_detail
 
@@ -165,6 +165,10 @@ $(BUILD)/equiv/reference/$(DESIGN).v: $(BUILD)/equiv/reference/inputs.sha256
 equiv: scan_stitch $(BUILD)/equiv/reference/$(DESIGN).v
 	$(call equiv_job,$(BUILD)/equiv/job/equiv.yaml,$(BUILD)/equiv/reference/$(DESIGN).v,$(BUILD)/scan_stitch/$(DESIGN).v,$(BUILD)/synth/stages)
 	$(call prove_equal,$(BUILD)/equiv/job/equiv.yaml)
+
+# Sign-off's equivalence check of the final netlist, on its own
+equiv_layout: gds
+	signoff run signoff/$(DESIGN).toml --only equiv --out build/signoff_equiv -j $(THREADS)
 
 # Constraints and taps on the stitched placement, in every mode and corner
 early: scan_stitch
