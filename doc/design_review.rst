@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. A fourth, of the metal-only fix for release 1.2, read the requirements, the plan, release 1.1's documents, RTL and sign-off configuration and the planned fix, and ran nothing. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
+The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. A fourth, of the metal-only fix for release 1.2, read the requirements, the plan, release 1.1's documents, RTL and sign-off configuration and the planned fix, and ran nothing. A fifth, of the base-layer revision for release 2.0, read the requirements, the plan, release 1.2's documents, Makefile and sign-off configuration, the locked limits with the new outline band and the planned job, and ran nothing but a patch tool on a scratch file. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
 
 First review
 ------------
@@ -280,3 +280,44 @@ Metal-only fix revision
      - serious
      - The base is rebuilt from the tree (the RTL difference reversed onto a copy) and held to the release-2 hashes, and every script, the views and CI read the fix's layout. The all-layer flow is a separate target.
      - release-3 (base hashes in its record), CI
+
+
+Base-layer revision 2.0
+-----------------------
+
+The review recomputed the outline at 53% from the floorplan script's own arithmetic and got a die of 2693.28 x 1349.46 um (52.99%), inside the locked band, with release 1.x's die outside it. The flow's own derivation, which rounds the core to the nearest row and site, gives 2694.24 x 1349.46 um at 53.00% (run outline-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Every release step went through the fix stage, whose base check reads release 1.1's hashes. 2.0's layout has other hashes, and 2.0's record does not exist before its release, so a clean ``make signoff`` stops before sign-off.
+     - serious
+     - 2.0's layout is the all-layer flow's final stage, and sign-off, the views, CI and the project's scripts read it without the fix stage. The fix stage keeps its own targets and takes 2.0's hashes once its record has landed.
+     - release-4 (clean ``make signoff``)
+   * - R12
+     - With no RTL difference the patch file has no hunk and the patch step stops. Every project fault changes the next state of an existing register, which the patch script does not take, so none can serve as the stage's test.
+     - serious
+     - A difference without a hunk leaves the copy as ``rtl/`` and derives an empty patch. The stage's test is a new flag on a free ``hrdata`` bit, kept in the tree and applied to a copy. The specification states the stage's limit.
+     - fix-2 (empty difference, test difference and a refused one)
+   * - R13
+     - The crossing entry of the status snapshot named the fix's spare flops. In 2.0 the late-gain bit is bit 5 of the status hold and copy, and the spare flops are tied off, so the pattern matches no crossing and sign-off fails.
+     - serious
+     - The configuration drops ``[frozen]``, names 2.0's netlist and layout, and the crossing entry names the RTL registers only.
+     - the crossing check of signoff-2 and release-4
+   * - R14
+     - The lock now holds ``tb/pending``. Copied whole, it stands beside ``signoff/pending`` and every sign-off run stops on two lists.
+     - serious
+     - The lock is copied with ``rsync -rl --exclude pending``.
+     - CI's lock check
+   * - R15
+     - Seven spare clock gates in every bank, to match release 1.2's use, would serve nothing: 1.2 took one gate in each of seven banks, and a bank holds two flops.
+     - minor
+     - Each bank's stock stays as planned, one clock gate to two flops.
+     - the spare map of release-4

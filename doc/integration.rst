@@ -8,6 +8,32 @@ Placement on the die
 
 The block is a 2:1 rectangle that sits under the column readout. The readout bus (``rd_*``) enters on the north edge, the merged output (``px_*``) leaves on the south edge toward the output formatter, and the AHB-Lite port, both clocks, both resets and the test ports enter on the west. Pins are on Metal4 on the north and south edges and on Metal3 on the west edge, spread in bus order, except ``pix_clk`` and ``hclk``, which enter on Metal5 so that the clock trunk starts at the pin. Signals use Metal1 to Metal5 inside the block, and TopMetal1 and TopMetal2 carry the power grid, with the block's supply pins on TopMetal2. The top level should route over the block on TopMetal1 and TopMetal2 only where it leaves the grid's straps free.
 
+Release 2.0 has a new outline, a die of 2694.24 x 1349.46 um (core 2674.08 x 1326.78 um, 10.08 um and 11.34 um margins), where releases 1.0 to 1.2 had 2742.72 x 1375.92 um. The origin stays at the south-west corner, so the north edge comes down by 26.46 um and the east edge moves 48.48 um west. The pins keep their edges, layers and order, but the north and south buses spread over a shorter span between the macros, and the west pins over a shorter span below ``u_lb_hg``. The table gives each edge's span of pin centres and how far the pins moved along the edge from release 1.x. The first pin of each edge stays within 0.48 um of where it was, and the shift grows along the edge to the last pin. The committed pin order file gives every pin's new place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span in release 2.0 (um)
+     - span in release 1.x (um)
+     - shift along the edge
+   * - north (``rd_*``), y = 1348.96
+     - 55
+     - x 840.00 to 1387.68
+     - x 840.48 to 1436.16 (y = 1375.42)
+     - 0.48 to 48.48 um west
+   * - south (``px_*``), y = 0.50
+     - 85
+     - x 936.96 to 1488.48
+     - x 937.44 to 1536.96
+     - 0.48 to 48.48 um west
+   * - west, x = 0.50
+     - 116
+     - y 55.44 to 999.60
+     - y 55.44 to 1026.06
+     - 0 to 26.46 um south (``pix_clk`` at y 457.80, was 469.14; ``hclk`` at 211.26, was 215.88)
+
 Clocks
 ------
 
@@ -22,32 +48,32 @@ Clocks
      - ``hclk`` mean arrival
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 2.480 ns
-     - 0.068 ns
-     - 1.140 ns
-     - 0.274 ns
+     - 2.023 ns
+     - 0.085 ns
+     - 1.188 ns
+     - 0.145 ns
    * - ``slow_1p08V_125C_aged``
-     - 2.553 ns
-     - 0.068 ns
-     - 1.172 ns
-     - 0.282 ns
+     - 2.080 ns
+     - 0.088 ns
+     - 1.223 ns
+     - 0.149 ns
    * - ``typ_1p20V_25C``
-     - 1.548 ns
-     - 0.052 ns
-     - 0.746 ns
-     - 0.159 ns
+     - 1.300 ns
+     - 0.053 ns
+     - 0.761 ns
+     - 0.094 ns
    * - ``fast_1p32V_m40C``
-     - 1.015 ns
-     - 0.045 ns
-     - 0.521 ns
-     - 0.090 ns
+     - 0.877 ns
+     - 0.042 ns
+     - 0.519 ns
+     - 0.063 ns
    * - ``fast_1p32V_m40C_aged``
-     - 1.043 ns
-     - 0.047 ns
-     - 0.535 ns
-     - 0.092 ns
+     - 0.899 ns
+     - 0.041 ns
+     - 0.533 ns
+     - 0.065 ns
 
-The figures come from run fix-1, the layout of release 1.2. Its tree is release 1.1's, which was built anew around the spare banks (698 buffers in place of 779), so ``pix_clk`` arrives 0.33 to 0.35 ns later at the slow corners than in release 1.0 (2.207 ns at ``slow_1p08V_125C_aged``) and ``hclk`` 0.14 to 0.15 ns earlier, and a top level balanced to release 1.0 must be balanced again. The fix moved the mean arrivals by at most 1 ps. Its ten flops are clocked through spare clock gates below leaf nets, so they see the clock later than the tree's registers. One of them, the fabric copy of ``STICKY[5]`` (``spare_b33_flop_0``), feeds ``hrdata[5]``, and it raised the ``hclk`` port skew from 0.100 ns to 0.282 ns at ``slow_1p08V_125C_aged``. ``hrdata[5]`` thus leaves up to 0.28 ns later than the other ``hrdata`` bits, well inside its 10 ns budget. Over all registers, sign-off's clock check gives a largest skew of 0.518 ns, where release 1.1 had 0.249 ns, for the same reason, and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``).
+The figures come from run signoff-2, the layout of release 2.0. Its clock tree is built anew on the new placement, and ``pix_clk`` arrives 0.47 ns earlier at the slow corners than in release 1.2 (2.553 ns at ``slow_1p08V_125C_aged``) and 0.14 ns earlier at the fast ones, because most of its registers sit two buffer levels closer to the port. ``hclk`` arrives up to 0.05 ns later. A top level balanced to release 1.x must be balanced again. The late copy of ``STICKY[5]`` on a spare clock gate is gone, so the ``hclk`` port skew is back to 0.149 ns at ``slow_1p08V_125C_aged`` (0.282 ns in release 1.2), and over all registers sign-off's clock check gives a largest skew of 0.212 ns (0.518 ns in release 1.2) and a largest slew at a register clock pin of 141 ps (at ``typ_1p20V_25C``).
 
 Resets
 ------
@@ -85,7 +111,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement. The 134 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Release 1.2 uses ten of them, which stay unscanned with ``SCE`` and ``SCD`` tied low, and its chains are those of release 1.1. The faults of those ten flops and their seven spare clock gates are therefore not tested by scan, nor are those of the fix's gates whose paths end only at them, which is every gate of the fix but the two in front of ``hrdata[5]``. Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of runs closure-1 and release-1.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
 
 .. list-table::
    :header-rows: 1
@@ -99,87 +125,63 @@ Every flop of the logic is a scan flop in one of eight chains, stitched by locat
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``pix_clk``
-     - 812
+     - 813
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``pix_clk``
-     - 812
+     - 813
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``pix_clk``
-     - 812
+     - 814
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``pix_clk``
-     - 812
+     - 813
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``pix_clk``
-     - 812
+     - 814
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``pix_clk``
-     - 812
+     - 813
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``pix_clk``
-     - 813
+     - 814
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``hclk``
-     - 552
+     - 553
 
 Spare cells
 -----------
 
-The block holds 67 banks of spare cells for metal-only fixes, 1,876 cells in all, placed as the specification's section Spare cells plans them. Every bank has the same 28 cells (inverters, buffers, two-input gates, a mux, AOI and OAI, two reset flops, a clock gate, a clock buffer, two unconnected antenna diodes and seven ties), named ``spare_bNN_KIND_N``. Every register of the logic lies within 145 um of a bank's centre in the routed layout. The map below gives each bank's place (the mean of its cells' places, from the core's origin), and the clock net that a fix in that bank would take for its spare flops: the nearest net with a free load below the clock root that has the most registers within 150 um, and the nearest on each ungated tree. A net marked "to split" is full, and a fix splits it with the bank's clock buffer. ``make spare_map`` rebuilds the table from the routed layout and lists every root for every bank in ``build/hdr_merge/spare_map/spare_leaves.rpt``.
+The block holds 69 banks of spare cells for metal-only fixes, 1,932 cells in all, placed as the specification's section Spare cells plans them. Every bank has the same 28 cells (inverters, buffers, two-input gates, a mux, AOI and OAI, two reset flops, a clock gate, a clock buffer, two unconnected antenna diodes and seven ties), named ``spare_bNN_KIND_N``. Every register of the logic lies within 141 um of a bank's centre in the routed layout (140.9 um at worst). The map below gives each bank's place (the mean of its cells' places, from the core's origin), and the clock net that a fix in that bank would take for its spare flops: the nearest net with a free load below the clock root that has the most registers within 150 um, and the nearest on each ungated tree. A net marked "to split" is full, and a fix splits it with the bank's clock buffer. ``make spare_map`` rebuilds the table from the routed layout and lists every root for every bank in ``build/hdr_merge/spare_map/spare_leaves.rpt``.
 
 .. include:: spare_map.rst
 
-A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks, which ``make fix`` rebuilds from the tree (release 1.1's RTL is the current RTL with ``eco/late_gain.patch`` reversed) and holds to the SHA-256 of its DEF and GDS in the release record before it patches anything. The new RTL is synthesized by the release's script, ``scripts/eco_patch.py`` takes the fan-in cones of the registers and outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. The fix's sign-off configuration holds placement, base layers, pins, pin order, outline and the top metals to the released layout.
+Release 2.0 uses no spare. The late-gain flag that release 1.2 made on 37 spares of release 1.1 is part of 2.0's logic, placed, scanned and clocked by the tree like every other register, and every bank holds its full stock.
 
-Release 1.2 is the first such fix. It adds the late-gain flag ``STICKY[5]`` with 37 spares in 8 banks (20 gates, 10 flops and 7 clock gates), and the map above shows them as used. ``eco/patch_report.rst`` lists every spare used with its function and pins, the nets cut and joined, and the five other nets that the router moved to make room. The new flops' clock gates joined ungated leaf nets of ``pix_clk`` and ``hclk`` that had a free load, so no net was split, and the fix needed no diode and no hold buffer.
+A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks. ``make fix`` rebuilds release 2.0 from the tree and holds its DEF and GDS to the SHA-256 in the release record before it patches anything. The change stands in ``eco/rtl.patch`` and is applied to a copy of ``rtl/``, which the release's script synthesizes. ``scripts/eco_patch.py`` takes the fan-in cones of the new registers and of the outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. A change to the next state of an existing register cannot be made this way, and the patch step stops on it. ``make masks`` then lists the masks that the fix changes.
 
 Masks to make
 ~~~~~~~~~~~~~
 
-A metal-only order for release 1.2 makes the masks below and reuses every other mask of release 1.1. The layouts of both releases were compared layer by layer (``make masks``, report ``eco/masks.rst``, run fix-1), and every layer below Metal1 and TopVia1, TopMetal1, TopVia2 and TopMetal2 are as released.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mask
-     - area of difference (um2)
-   * - Metal1
-     - 141.5
-   * - Via1
-     - 7.3
-   * - Metal2
-     - 399.7
-   * - Via2
-     - 15.8
-   * - Metal3
-     - 911.4
-   * - Via3
-     - 6.3
-   * - Metal4
-     - 980.4
-   * - Via4
-     - 5.1
-   * - Metal5
-     - 828.8
+Release 2.0 is a base-layer revision with a new outline, so every mask is new. A metal-only order on 2.0 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
 
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are TopMetal2 straps, 18 for ``VDD`` and 18 for ``VSS``, and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.050% (0.59 mV at 1.20 V) from those pins to the worst cell at the workload's 13.6 mW, with ideal supplies at the pins (run fix-1). The drops of the block and the chip add, so the chip's grid may drop up to 2.95% (35.4 mV) of the 3% per rail at the block's pins.
+The block's supply pins are TopMetal2 straps, 17 for ``VDD`` and 18 for ``VSS`` on release 2.0's shorter core (18 and 18 before), and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.093% (1.11 mV at 1.20 V) from those pins to the worst cell at the workload's 13.7 mW, with ideal supplies at the pins (run signoff-2). The drops of the block and the chip add, so the chip's grid may drop up to 2.9% (34.8 mV) of the 3% per rail at the block's pins.
 
 Metal fill and density
 ----------------------
@@ -287,7 +289,7 @@ The views leave out the input driving cell, since the top level's own drivers co
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
 
-``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Setup of an output is its late clock to output, and hold its early one.
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Release 2.0's views were compared at the two aged corners (run signoff-2): the AHB inputs' hold is up to 14.0 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C_aged``, 13.7 ps on ``hwdata[8]`` at ``fast_1p32V_m40C_aged``), and every other group at most 1.3 ps. Setup of an output is its late clock to output, and hold its early one.
 
 .. list-table::
    :header-rows: 1
@@ -323,4 +325,4 @@ The model writer drops a derate on delay arcs but keeps it on setup and hold che
      - 0.5 ps
      - 0.7 ps
 
-The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, and on release 1.1 the worst is 12.1 ps, so the 18 ps margin covers both. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, on release 1.1 the worst is 12.1 ps and on release 2.0 14.0 ps, so the 18 ps margin covers all three. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.

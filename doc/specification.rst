@@ -236,7 +236,7 @@ Resets
 Test mode and scan
 ------------------
 
-The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,237) is a scan flop in one of eight chains, and the 134 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the delayed configuration clear is bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
+The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,247) is a scan flop in one of eight chains, and the 138 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the delayed configuration clear is bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
 
 Clock gating and idle power
 ---------------------------
@@ -285,19 +285,21 @@ Size
 
 ``FIT_LANES`` is the parameter that moves size most. The plan estimated about 33,000 placed cells with two fit lanes, and the first full synthesis counted 85,120 cells (8,668 registers, 1.138 mm2 of standard cells). One fit lane costs about 6,700 cells, because it holds four products and two band tests, and IHP SG13G2 has no full-adder cell to build them from. Each merge lane needs eight multiplications (two gains, two ramps, two thresholds and the blend), about 10,600 cells as first written. ``FIT_LANES`` is therefore 1, the setting nearest the estimate, and a quarter of each zone's pixels are fitted. The function is otherwise unchanged.
 
-The planned size is the measured one. At RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis has since taken it to 55,322 synthesized cells (6,237 registers, as sign-off counts them) and 65,888 routed cells (run closure-1). The spare cells of release 1.1 come after synthesis and add 1,876 cells, so the block routes as 67,834 cells (run spares-1). The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
+The planned size is the measured one. At the first RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis then took it to about 55,300 synthesized cells (6,237 registers, as sign-off counts them, and 6,247 with the late-gain flag of release 1.2). Release 2.0 routes as 67,997 cells, of which 1,932 are spares. The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ff9daca, the last one to change ``rtl/``. The outline is fixed with it at a die of 2742.72 x 1375.92 um and a core of 2722.56 x 1353.24 um, which the measured area of that netlist gives at 52.92% utilization at the start of placement. The flow takes the outline from its settings from now on, and the floorplan check fails on any other. Later netlists fill the frozen outline to what they need, so the starting utilization follows them: it is 51.01% since register-level clock gating, under the 53% target, and that miss is listed as open. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is made as an ECO on the frozen design's database, with its own sign-off configuration.
+Release 2.0's RTL is ``rtl/`` as of release 1.2 (commit 2bad7b4, whose last change to ``rtl/`` is f287a9a). The outline is fixed with it at a die of 2694.24 x 1349.46 um and a core of 2674.08 x 1326.78 um (5,571 sites by 351 rows), which that netlist gives at 53.00% utilization at the start of placement. The flow takes the outline from its settings, and the floorplan check fails on any other. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test. Before the next base-layer order it is made as a metal-only fix on 2.0's routed database (see Spare cells).
+
+Releases 1.0 to 1.2 used a die of 2742.72 x 1375.92 um, frozen at the first RTL freeze (commit ff9daca) at 52.92%. Register-level clock gating later took about 9,800 cells out of that netlist, and the starting utilization fell to 51.01%. Release 2.0 sizes the outline again for its own netlist.
 
 Floorplan and clocking
 ----------------------
 
-The outline is a 2:1 rectangle sized from the measured area. The eight SRAMs take 1.00 mm2 (four 784.5 x 191.3 um single-port 512 x 64, two 685.5 x 219.8 um two-port 512 x 32 and two 416.6 x 118.8 um single-port 256 x 32). Standard cells count with their scan twins, since every flop becomes a scan flop after the floorplan and a scan flop is about 16 um2 larger. The core is the sum of both over the starting utilization of 53%, and the die adds a 10 um margin on every side.
+The outline is a 2:1 rectangle sized from the measured area. The eight SRAMs take 1.00 mm2 (four 784.5 x 191.3 um single-port 512 x 64, two 685.5 x 219.8 um two-port 512 x 32 and two 416.6 x 118.8 um single-port 256 x 32). Standard cells count with their scan twins, since every flop becomes a scan flop after the floorplan and a scan flop is about 16 um2 larger. The core is the sum of both over the starting utilization of 53%, and the die adds a 10 um margin on every side. The core is then rounded to the nearest whole row (3.78 um) and site (0.48 um). One row moves the utilization by about 0.15 point and one site by about 0.01, so the floorplan check holds the starting utilization to 53% within one row and one site of the core (0.16 point on release 2.0).
 
-The macros sit where their data go. ``u_lb_hg`` and ``u_lb_lg`` are in the north row beside the readout pins, and ``u_rt_0`` at the north-east corner. ``u_wb_0``, ``u_wb_1`` and ``u_rt_1`` are in the south row, near the merged output. The two fitter banks stack in the east column, ``u_fb_lg`` facing down and ``u_fb_ov`` facing up across their own channel. Every SRAM has its pins on one edge, so the north row and ``u_fb_lg`` are placed N and the south row and ``u_fb_ov`` FS, and every pin edge faces logic. A macro keeps 40 um clear on its closed edges, and each pin edge faces a channel of at least 100 um. The rd and px channels between the row macros are at least 120 um wide. The east column needs 40 + 220 + 100 + 191 + 100 + 191 + 100 + 191 + 40 = 1173 um of core height and the north row 40 + 784.5 + 120 + 784.5 + 50 + 417 + 40 = 2236 um of width, so the arrangement needs a core of at least about 2240 x 1180 um. The measured area gives a die of 2742.7 x 1375.9 um and a core of 2722.6 x 1353.2 um, so the arrangement fits, and the spare width goes to the rd and px channels (about 610 um each).
+The macros sit where their data go. ``u_lb_hg`` and ``u_lb_lg`` are in the north row beside the readout pins, and ``u_rt_0`` at the north-east corner. ``u_wb_0``, ``u_wb_1`` and ``u_rt_1`` are in the south row, near the merged output. The two fitter banks stack in the east column, ``u_fb_lg`` facing down and ``u_fb_ov`` facing up across their own channel. Every SRAM has its pins on one edge, so the north row and ``u_fb_lg`` are placed N and the south row and ``u_fb_ov`` FS, and every pin edge faces logic. A macro keeps 40 um clear on its closed edges, and each pin edge faces a channel of at least 100 um. The rd and px channels between the row macros are at least 120 um wide. The east column needs 40 + 220 + 100 + 191 + 100 + 191 + 100 + 191 + 40 = 1173 um of core height and the north row 40 + 784.5 + 120 + 784.5 + 50 + 417 + 40 = 2236 um of width, so the arrangement needs a core of at least about 2240 x 1180 um. Release 2.0's netlist needs 0.789 mm2 of standard cells with their scan twins and 1.001 mm2 of macros, which gives a die of 2694.2 x 1349.5 um and a core of 2674.1 x 1326.8 um. The arrangement fits, the east column's three pin channels get 151 um each, and the spare width goes to the rd and px channels (about 558 um each). Against releases 1.0 to 1.2 the core loses 136,000 um2, 5.1% of its area outside the macros, and the standard cells fill that area to 34.5% at the start of placement, where they filled 32.7%.
 
 A register-to-register stage at the aged slow corner has (8.70 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.8 ns of fresh-slow delay, 6.7 ns after clock OCV. Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered with no logic in front, close to its pins. The readout inputs leave 8.70 - 3.5 - 0.26 = 4.9 ns from pin to port flop, and the merged outputs 8.70 - 3.9 - 0.26 = 4.5 ns from the mean clock arrival to the pin.
 
@@ -368,14 +370,16 @@ Each bank holds the cells that a small logic change needs, in the masters that t
 
 A bank is 28 cells and 379 um2. Spare names start with ``spare_``, then the bank and the kind, so ``spare_b17_nand2_1`` is the second NAND of bank 17 and ``spare_b17_flop_0`` its first flop. Ties are ``spare_b17_tielo_N`` and ``spare_b17_tiehi_N`` on nets ``spare_b17_lo_N`` and ``spare_b17_hi_N``, with the flops' inputs on ties of their own. The flops' ``RESET_B`` is tied high and every other input low, ``CLK`` included. The diodes stay unconnected because a metal-only fix cannot place a new one, and a fix net of a few hundred microns to a spare input can break the antenna ratio.
 
-The banks are placed after global placement, when the registers have their places. The core is cut into 200 um squares, and every square that holds registers gets one bank, at the register nearest the centre of that square's registers. A bank is then added at the register furthest from any bank until every register lies within 150 um of one, so that every unit, the lanes, the fitter and the solver included, has spares within reach. On this layout the squares alone give 67 banks and the worst distance is 143.8 um at global placement, so no bank is added. The budget follows from this plan: 67 banks of 28 cells are 1,876 cells and 25,407 um2, 0.69% of the core. A fix of the kind that a late finding needs (a missed term in an enable, an inverted condition, a flag held a cycle longer) takes two to six gates and one or two flops in one place, and a bank holds that. A larger fix draws on the neighbouring banks, about 200 um apart.
+The banks are placed after global placement, when the registers have their places. The core is cut into 200 um squares, and every square that holds registers gets one bank, at the register nearest the centre of that square's registers. A bank is then added at the register furthest from any bank until every register lies within 150 um of one, so that every unit, the lanes, the fitter and the solver included, has spares within reach. On release 2.0's layout the squares give 68 banks, one more is added for reach, and the worst distance is 139.5 um at global placement (releases 1.1 and 1.2 had 67 banks and no bank added). The budget follows from this plan: 69 banks of 28 cells are 1,932 cells and 26,165 um2, 0.74% of the core. A fix of the kind that a late finding needs (a missed term in an enable, an inverted condition, a flag held a cycle longer) takes two to six gates and one or two flops in one place, and a bank holds that. A larger fix draws on the neighbouring banks, about 200 um apart.
 
 A spare flop never joins a clock net of the tree directly. The tree's nets are built to the kit's fanout limit of 8, so a ninth load fails the electrical check, and a net below another unit's root gate or below a register-level gate stops whenever that gate shuts. A fix therefore clocks its spare flops from the bank's spare clock gate, whose ``CLK`` joins a clock net with fewer than 8 loads below the root that clocks the registers the fix works with: one unit's root gate, or the ungated tree of ``pix_clk`` or ``hclk``. Its ``GATE`` takes the fix's enable, or the bank's tie-high net (``spare_bN_hi_M``) for a clock that always runs, and ``SCE`` stays low. Where a root has no such net near the bank, because its nets are all trunk or full, the spare gate takes the ungated ``pix_clk`` tree and the enable of that unit's root gate (the net on the root gate's ``GATE`` pin), so the spare flops run exactly when the unit does. The integration notes' spare map names, for each bank, the nearest such net of the root with the most registers within reach and of both ungated trees, and ``make spare_map`` lists every root for every bank. Where no net of the right root has a free load within reach, the bank's clock buffer splits the nearest full one: it takes two of the net's loads, and the net drives the buffer in their place, so the net keeps 7 loads and the buffer drives the two loads and the spare gate. A spare flop's ``RESET_B`` leaves its tie for the reset net of the registers that the fix works with, at a net with fewer than 8 loads, in the same way.
 
 The spare clock gate delays the spare flops' clock by about 0.09 ns at the fast corners and 0.18 ns at the slow ones (at 4 fF), and a split moves its two loads later by the buffer's 0.06 to 0.12 ns. So a path into a spare flop needs about 0.09 ns more of its own delay for hold than a path into a flop on the tree, and each spare buffer on the path adds about 0.06 ns at the fast corners. A path out of a spare flop gains that much hold and loses about 0.2 ns of setup at the aged slow corner. The fix's own sign-off run holds every path to the same limits at all five corners, hold at fast aged included.
 
-The spare flops stay outside the scan chains, with ``SCE`` and ``SCD`` tied low. The scan swap, the stitching, the chain check of the scan shift run and the floorplan check know them by the prefix ``spare_``, leave them out and report them apart. Full scan therefore covers the logic's flops, and the 134 spare flops are not scanned. A fix that uses a spare flop leaves the chain table as it is, and the faults of that flop go untested by scan. Linking it into a chain would change a chain's length and order, so such a fix must state that and update the chain table in the integration notes.
+The spare flops stay outside the scan chains, with ``SCE`` and ``SCD`` tied low. The scan swap, the stitching, the chain check of the scan shift run and the floorplan check know them by the prefix ``spare_``, leave them out and report them apart. Full scan therefore covers the logic's flops, and the 138 spare flops are not scanned. A fix that uses a spare flop leaves the chain table as it is, and the faults of that flop go untested by scan. Linking it into a chain would change a chain's length and order, so such a fix must state that and update the chain table in the integration notes.
 
 A metal-only fix may change Metal1 to Metal5, TopMetal1 and TopMetal2 and the vias between them (Via1 to Via4, TopVia1 and TopVia2), outside the cells' own shapes. It may not change any layer below Metal1 (the wells, Activ, GatPoly, the implants and the contacts), the cells' own Metal1, or the place and orientation of any cell, so the spares are used where they stand.
 
-The first such fix is release 1.2, which adds ``STICKY[5]`` (see Ratio fetch). Its patch is 20 gates and 10 flops on 37 spares of 8 banks, the flops clocked by 7 spare clock gates on ungated leaf nets with a free load, and it changes Metal1 to Metal5 and Via1 to Via4 only. The integration notes list the spares it uses and the masks it changes.
+The first such fix was release 1.2, which added ``STICKY[5]`` (see Ratio fetch) on 37 spares of release 1.1, its 10 flops clocked by 7 spare clock gates. Release 2.0 carries that logic in the base layers, with its flops in the scan chains, and every bank holds its full stock again. A bank's one clock gate serves its two flops, and 1.2 took one gate in each of seven banks, so the stock per bank stays as planned.
+
+The fix stage (``make fix``) starts from 2.0's final database and holds its DEF and GDS to the SHA-256 in 2.0's release record. The fix itself is an RTL difference in ``eco/rtl.patch``, applied to a copy of ``rtl/`` and synthesized by the release's script, and ``rtl/`` stays 2.0's RTL until the next base-layer revision. The patch is derived from the two netlists and can take two kinds of change: a new register, and an output whose function changed. It cannot take a changed next state of an existing register, because the patch would have to cut that register's own data or enable input, and the stage stops with an error on such a change. A fix of that kind waits for a base-layer revision. A difference without a hunk derives an empty patch, uses no spare and changes no mask.
