@@ -17,3 +17,4 @@ fix-1,2026-12-21,2ae1a89,metal-only fix on release 1.1 (make fix); whole sign-of
 release-3,2026-12-21,2bad7b4,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); CI's clean clone gave the same base and fix DEF and GDS,1,55289,67834,54.19,2742.72x1375.92,0.674,0.000,0.072,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 outline-1,2026-12-21,398cd4c,route_detail and GDS (flow's own reports; outline derived at 53.00%),1,55297,67997,56.38,2694.24x1349.46,0.655,0.000,0.092,0,0 router markers,flow's two aged corners; global route estimates then router extraction
 signoff-2,2026-12-21,398cd4c,whole sign-off of release 2.0's layout (SIGNOFF PASS) with --record; own scripts,1,55289,67997,56.38,2694.24x1349.46,0.629,0.000,0.071,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
+release-4,2026-12-21,8d69f25,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); a second clean clone gave the same DEF and GDS,1,55289,67997,56.38,2694.24x1349.46,0.629,0.000,0.071,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
