@@ -27,7 +27,7 @@ Figures come from run signoff-2, the whole sign-off of release 2.0's layout, whi
 | size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,289 synthesized, 67,997 placed and routed (1,932 of them spares) | signoff-2 |
 | spare cells | a bank within 150 um of every register | 69 banks of 28 cells, 26,165 um2, worst register 140.9 um from a bank | signoff-2, `make spare_map` |
 | starting utilization | 53% | 53.00% (within one row and one site, 0.16 point) | outline-1, signoff-2 |
-| outline | 2:1, fixed at RTL freeze | 2694.24 x 1349.46 um (3,635,800 um2), goal on die area passed | signoff-2 |
+| outline | 2:1, fixed at RTL freeze | 2694.24 x 1349.46 um (3,635,769 um2), goal on die area passed | signoff-2 |
 
 The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The spares are placed after global placement and do not count toward the starting utilization.
 
@@ -53,6 +53,8 @@ Release 2.0 is the base-layer revision that takes release 1.2's RTL through the 
 - Sign-off's configuration names 2.0's synthesized netlist and final layout and has no `[frozen]` section, and its status crossing names the RTL registers only. `make signoff`, the views, CI and every project script read 2.0's netlist and layout.
 - The metal-only fix stage stays in the tree with its own targets (`make fix`). Its base is 2.0's final database, held to the SHA-256 in 2.0's release record, and its difference is `eco/rtl.patch`, applied to a copy of `rtl/`. With that difference empty it derives an empty patch and uses no spare, and `eco/tests/test_flag.patch`, a new flag on a free `hrdata` bit, is the stage's test difference, applied only to a copy. The specification's Spare cells section gives the kind of change that the stage takes.
 - CI runs the flow through the stitched placement again and no longer needs a routed base: `make check` took 578 s on commit ac1ec9a, whose flow is the release's.
+
+Release 2.0 is commit 8d69f25 (tag `v2.0`). Run release-4 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built and every recorded figure within its bounds, and the project's own scripts passed on the final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build, and CI passed on the release commit in 544 s (9 of 9 steps). A second clean clone gave the same final DEF and GDS, whose SHA-256 the record [runs/2026-12-21-release-4.rst](runs/2026-12-21-release-4.rst) gives, and which the fix stage's base check now reads. Run fix-2 then ran the fix stage on that base: the empty difference gave an empty patch and a layout equal to the base byte for byte, the test difference a patch of 8 gates and a flop on 13 spares in 5 banks, routed with no violation and changing 9 metal and via masks, and a difference that changes an existing register's next state was refused ([runs/2026-12-21-fix-2.rst](runs/2026-12-21-fix-2.rst)). The commits after the release commit change only run records, notes and the documents' figures.
 
 ## Earlier releases
 
