@@ -17,6 +17,9 @@ include tools/tools.mk
 DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES := $(DESIGN_RTL_FILES)
 SDC_FILE ?= constraints/hdr_merge.sdc
+
+# Pixel clock period of the bench runs, the views and the 115 MHz timing, from the design description
+PIX_PERIOD_NS ?= $(shell python3 -c 'import json; print("%.2f" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SDC_SOURCES ?= $(wildcard constraints/*)
 
 # Kit views
@@ -184,7 +187,7 @@ bench_four_state:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$${run#+test=}.log; \
-	  $(call simulate,$(BENCH_DIR)/files.f,hdr_merge_tb,1) $${run//,/ } +period_ns=8.70 > $$log 2>&1 || true; \
+	  $(call simulate,$(BENCH_DIR)/files.f,hdr_merge_tb,1) $${run//,/ } +period_ns=$(PIX_PERIOD_NS) > $$log 2>&1 || true; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
@@ -233,7 +236,7 @@ four_state:
 	@failed=0; \
 	for run in $(FOUR_STATE_RUNS); do \
 	  log=$(FOUR_STATE_DIR)/$$run.log; \
-	  $(call simulate_netlist,$(FOUR_STATE_DIR)/files.f,hdr_merge_tb,1) +test=$$run +period_ns=8.70 > $$log 2>&1 || true; \
+	  $(call simulate_netlist,$(FOUR_STATE_DIR)/files.f,hdr_merge_tb,1) +test=$$run +period_ns=$(PIX_PERIOD_NS) > $$log 2>&1 || true; \
 	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
@@ -255,10 +258,10 @@ TYPICAL_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # $(call power_run,NAME,BENCH_RUN,START_FIGURE,END_FIGURE)
 power_run = \
-  $(call simulate_netlist_vcd,$(POWER_DIR)/files.f,hdr_merge_tb,power_dump,1) +test=$(2) +period_ns=8.70 \
+  $(call simulate_netlist_vcd,$(POWER_DIR)/files.f,hdr_merge_tb,power_dump,1) +test=$(2) +period_ns=$(PIX_PERIOD_NS) \
     > $(POWER_DIR)/$(1)_window.log 2>&1 || { tail -n 5 $(POWER_DIR)/$(1)_window.log; false; }; \
   window=$$(python3 scripts/power_window.py --log $(POWER_DIR)/$(1)_window.log --start $(3) --end $(4)); \
-  $(call simulate_netlist_vcd,$(POWER_DIR)/files.f,hdr_merge_tb,power_dump,1) +test=$(2) +period_ns=8.70 \
+  $(call simulate_netlist_vcd,$(POWER_DIR)/files.f,hdr_merge_tb,power_dump,1) +test=$(2) +period_ns=$(PIX_PERIOD_NS) \
     +power_vcd=$(POWER_DIR)/$(1)_run.vcd $$window > $(POWER_DIR)/$(1)_run.log 2>&1 \
     || { tail -n 5 $(POWER_DIR)/$(1)_run.log; false; }; \
   python3 scripts/power_window.py --log $(POWER_DIR)/$(1)_run.log --start $(3) --end $(4) \

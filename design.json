@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 8.7,
-      "target_ns": 8.7
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "hclk",

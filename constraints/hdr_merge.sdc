@@ -33,8 +33,13 @@ if {$mode eq "shift"} {
   set pix_period 40.0
   set hclk_period 40.0
 } else {
-  set pix_period 8.70
+  set pix_period 8.00
   set hclk_period 20.0
+}
+
+# The 115 MHz grade is timed on the same layout with the period given here
+if {$mode ne "shift" && [info exists ::env(PIX_PERIOD_NS)]} {
+  set pix_period $::env(PIX_PERIOD_NS)
 }
 
 create_clock -name pix_clk -period $pix_period [get_ports pix_clk]

@@ -118,7 +118,7 @@ views_commit: views
 # at an aged corner, with the aged libraries in place of the aged derate. A third session times a parent
 # that holds the view alone, with sign-off's port drivers and loads.
 VIEWS_COMPARE_DIR := build/views_compare
-VIEWS_COMPARE_CORNERS ?= $(AGED_CORNERS)
+VIEWS_COMPARE_CORNERS ?= $(VIEW_CORNERS)
 
 .PHONY: views_compare
 views_compare: views
@@ -128,7 +128,7 @@ views_compare: views
 	  for session in $$sessions; do \
 	    run=$(VIEWS_COMPARE_DIR)/$${corner}_$$session; \
 	    COMPARE_CORNER=$$corner COMPARE_SESSION=$$session COMPARE_VIEW=$(VIEWS)/$(DESIGN)_$$corner.lib \
-	      COMPARE_OUTPUT=$$run.txt sta -no_splash -threads $(THREADS) -exit scripts/views_compare.tcl > $$run.log 2>&1 \
+	      COMPARE_OUTPUT=$$run.txt PIX_PERIOD_NS=$(PIX_PERIOD_NS) sta -no_splash -threads $(THREADS) -exit scripts/views_compare.tcl > $$run.log 2>&1 \
 	      || { tail -n 20 $$run.log; exit 1; }; \
 	  done; \
 	done
@@ -140,6 +140,6 @@ VIEW_DIR ?= $(VIEWS)
 
 .PHONY: views_check
 views_check: $(KIT)/graded
-	python3 scripts/views_check.py --views $(VIEW_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
+	python3 scripts/views_check.py --views $(VIEW_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) --period $(PIX_PERIOD_NS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --libs $(TYPICAL_LIBS) --macros $(MACROS) \
 	  --work build/views_check

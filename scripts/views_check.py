@@ -116,7 +116,7 @@ def check_timing_view(args, work, corner):
     wrapper = work / f"parent_{corner}.v"
     wrapper.write_text(wrapper_netlist(args.design, pins))
     script = [f"read_liberty {path}", f"read_verilog {wrapper}", f"link_design {args.design}_parent",
-              "create_clock -name pix_clk -period 8.70 [get_ports pix_clk]",
+              f"create_clock -name pix_clk -period {args.period} [get_ports pix_clk]",
               "create_clock -name hclk -period 20.0 [get_ports hclk]",
               "set_input_delay 0 -clock pix_clk [get_ports rd_*]",
               "set_output_delay 0 -clock pix_clk [get_ports px_*]",
@@ -210,6 +210,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--period", required=True, help="pixel clock period in ns")
     parser.add_argument("--lef", nargs="+", required=True, help="kit LEF files, technology first")
     parser.add_argument("--libs", nargs="+", required=True, help="cell and SRAM Liberty for the netlist")
     parser.add_argument("--macros", nargs="+", required=True)

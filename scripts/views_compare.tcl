@@ -96,7 +96,7 @@ if {$session eq "view"} {
 
   # The parent keeps sign-off's port driver and load, its OCV and nothing of the block's budgets.
   # Port delays only start the paths, since every value is taken from their start.
-  create_clock -name pix_clk -period 8.70 [get_ports pix_clk]
+  create_clock -name pix_clk -period $::env(PIX_PERIOD_NS) [get_ports pix_clk]
   create_clock -name hclk -period 20.0 [get_ports hclk]
   set_propagated_clock [all_clocks]
   set_timing_derate -early -cell_delay 0.95
