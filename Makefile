@@ -364,6 +364,22 @@ signoff: views
 	$(MAKE) --no-print-directory spare_map
 	$(MAKE) --no-print-directory check_floorplan PLACED=$(RELEASE)/$(DESIGN).def
 
+# Setup slack by path class at every corner, from sign-off's extracted parasitics of the final layout.
+# PIX_PERIOD_NS times the same layout at another period.
+CLASS_DIR ?= build/timing_classes
+CLASS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+.PHONY: timing_classes
+timing_classes: $(KIT)/graded
+	@mkdir -p $(CLASS_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  DESIGN=$(DESIGN) CLASS_CORNER=$$corner CLASS_OUTPUT=$(CLASS_DIR)/$$corner.txt MACROS="$(MACROS)" \
+	    CLASS_NETLIST=$(RELEASE)/$(DESIGN).v CLASS_SPEF=$(CLASS_SPEF_DIR)/$$corner.spef PIX_PERIOD_NS=$(PIX_PERIOD_NS) \
+	    sta -no_splash -threads $(THREADS) -exit scripts/timing_classes.tcl > $(CLASS_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(CLASS_DIR)/$$corner.log; exit 1; }; \
+	  head -n 1 $(CLASS_DIR)/$$corner.txt; \
+	done
+
 tool_versions:
 	@$(tool_versions)
 

@@ -19,3 +19,4 @@ outline-1,2026-12-21,398cd4c,route_detail and GDS (flow's own reports; outline d
 signoff-2,2026-12-21,398cd4c,whole sign-off of release 2.0's layout (SIGNOFF PASS) with --record; own scripts,1,55289,67997,56.38,2694.24x1349.46,0.629,0.000,0.071,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 release-4,2026-12-21,8d69f25,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); a second clean clone gave the same DEF and GDS,1,55289,67997,56.38,2694.24x1349.46,0.629,0.000,0.071,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 fix-2,2026-12-21,8d69f25 with the release-4 record,fix stage on release 2.0's base: empty difference (empty patch; DEF and GDS equal the base) and test difference (8 gates and 1 flop on 13 spares; 9 masks); a changed next state refused,1,55289,67997,56.38,2694.24x1349.46,0.655,0.000,0.092,0,0 router markers,flow's two aged corners on the test fix; not signed off
+speed-1,2026-12-21,8d69f25 (layout) with e0ea26e (limits at 8.00 ns),release 2.0 final layout timed at 8.00 ns by sign-off (timing group) and by path class; rtl/ synthesized at 8.00 ns (57442 cells; 53.73% in the frozen core),1,55289,67997,56.38,2694.24x1349.46,-0.071,-0.658,0.071,0,not run,sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
