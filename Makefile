@@ -245,6 +245,29 @@ four_state:
 	done; \
 	[[ $$failed -eq 0 ]]
 
+# Every bench run on a netlist, such as the final one at another pixel clock period
+# (make bench_netlist PIX_PERIOD_NS=8.70 for the 115 MHz grade)
+BENCH_NETLIST_DIR ?= build/bench_netlist
+
+.PHONY: bench_netlist
+bench_netlist: NETLIST = $(RELEASE)/$(DESIGN).v
+bench_netlist:
+	@mkdir -p $(BENCH_NETLIST_DIR)
+	@ls $(NETLIST) > /dev/null
+	@printf '%s\n' -DFUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(NETLIST) $(BENCH_FILES) > $(BENCH_NETLIST_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_NETLIST_DIR)/$${run#+test=}.log; \
+	  $(call simulate_netlist,$(BENCH_NETLIST_DIR)/files.f,hdr_merge_tb,1) $${run//,/ } +period_ns=$(PIX_PERIOD_NS) \
+	    > $$log 2>&1 || true; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  $$run at $(PIX_PERIOD_NS) ns"; \
+	  else \
+	    grep -m 3 -E 'FAIL|Error' $$log; echo "FAIL  $$run ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[[ $$failed -eq 0 ]]
+
 # Idle and full-load power of the routed netlist at the typical corner
 # Each run is simulated twice: the first gives its window in the bench's figures, and the second
 # dumps the activity over exactly that window. Idle is the blanking run once the solver has
