@@ -119,6 +119,9 @@ $(eval $(call layout_stage,spares,$(BUILD)/place_global/$(DESIGN).odb,place_glob
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/spares/$(DESIGN).odb,spares))
 $(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(DESIGN).odb,scan_stitch))
 
+# Placement times the constraints at release 2.0's target (see the constraints' synthesis branch)
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(DESIGN).odb): export SDC_PLACEMENT := 1
+
 # The layout picture comes from OpenROAD's viewer, since the router draws none
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place_detail/$(DESIGN).def flow/picture.tcl FORCE
 	$(content_stamp)

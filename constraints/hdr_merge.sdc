@@ -37,15 +37,18 @@ if {$mode eq "shift"} {
   set hclk_period 20.0
 }
 
-# Synthesis keeps the netlist target of release 2.0. At 8.00 ns it grew the cell area by 3.3% and took
-# the starting utilization in the frozen core to 53.73%, past the floorplan check's tolerance of 0.16
-# point (run speed-1), so the layout closes the last 0.70 ns after placement.
-if {$synthesis} {
+# Synthesis and placement keep the target of release 2.0, and the layout closes the last 0.70 ns from
+# the clock tree on. At 8.00 ns synthesis grew the cell area by 3.3% and took the starting utilization
+# in the frozen core to 53.73%, past the floorplan check's tolerance of 0.16 point (run speed-1).
+# Placement at 8.00 ns moved the units, and the tree over them then came out one level deeper than
+# release 2.0's, 0.34 ns later at the registers (run speed-2), where the top level is balanced to 2.0's.
+set placement [expr {[info exists ::env(SDC_PLACEMENT)] && $::env(SDC_PLACEMENT)}]
+if {$synthesis || $placement} {
   set pix_period 8.70
 }
 
 # The 115 MHz grade is timed on the same layout with the period given here
-if {$mode ne "shift" && !$synthesis && [info exists ::env(PIX_PERIOD_NS)]} {
+if {$mode ne "shift" && !$synthesis && !$placement && [info exists ::env(PIX_PERIOD_NS)]} {
   set pix_period $::env(PIX_PERIOD_NS)
 }
 

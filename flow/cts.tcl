@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db [file join $::env(BUILD_DIR) $::env(PREVIOUS) $design.odb]
+
+# The tree builder weighs the data paths, so it is built against release 2.0's target like the placement,
+# and keeps 2.0's shape and clock arrival at the registers. Everything after the tree times 8.00 ns.
+set ::env(SDC_PLACEMENT) 1
 define_corners {*}$timing_corners
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner [lindex $timing_corners 0] $lib
@@ -66,6 +70,198 @@ foreach port $clock_ports {
     puts "Root buffer [$root getName] moved beside port $port"
   }
 }
+
+# The pixel clock's own period from here on
+unset ::env(SDC_PLACEMENT)
+
+# SRAM clocks
+# A read takes most of the period while the SRAM inputs have nanoseconds to spare, so each SRAM's
+# clock gates take their clock from higher up the tree, where the macro's clock arrives
+# sram_clock_lead ahead of the mean arrival at the registers that capture its read data. A new buffer
+# taps the gate's own branch at its load nearest the gate and drives the gate alone, so the branch
+# sees one small load. The tap is the latest net of the branch that gives the lead, and buffers left
+# without a load are removed.
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+
+proc late_arrival {pin_name} {
+  with_output_to_variable text { report_arrival -scene $::timing_corner -digits 4 $pin_name }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising arrival at $pin_name"
+  }
+  return $late
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_tree_cell {inst} {
+  foreach pattern $::clock_tree_masters {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Clock pins of the registers behind a net, through any buffers that repair put in
+proc capture_clock_pins {net} {
+  set pins {}
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+      lappend pins [iterm_name $clock]
+    } elseif {[is_tree_cell $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[capture_clock_pins [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_clock_report [open [file join $report_dir sram_clocks.rpt] w]
+puts $sram_clock_report [format "%-28s %8s %8s %8s %8s  %s" gate capture wanted before after tap]
+set tap_count 0
+dict for {wrapper macro} [find_macros] {
+  set capture {}
+  set gates {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {[string match *_DOUT* $name]} {
+      lappend capture {*}[capture_clock_pins $net]
+    } elseif {[regexp {^[A-Z]_CLK$} $name]} {
+      set driver [net_driver $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_gate_cells} {
+        error "[$macro getName]/$name is not driven by a clock gate"
+      }
+      lappend gates [$driver getInst]
+    }
+  }
+  if {[llength $capture] == 0 || [llength $gates] == 0} {
+    error "[$macro getName]: [llength $capture] read data registers, [llength $gates] clock gates"
+  }
+  set capture_mean [expr {[tcl::mathop::+ {*}[lmap pin $capture {late_arrival $pin}]] / [llength $capture]}]
+  set wanted [expr {$capture_mean - $sram_clock_lead}]
+
+  foreach gate [lsort -unique $gates] {
+    set gate_name [$gate getName]
+    set clock_iterm [$gate findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set before [late_arrival $gate_name/GCLK]
+    lassign [$gate getLocation] gate_x gate_y
+
+    # Branch nets above the gate, latest first
+    set branch {}
+    set net $old_net
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+        break
+      }
+      set net [input_net [$driver getInst]]
+      lappend branch $net
+    }
+
+    # A tap buffer at the branch net's load nearest the gate
+    incr tap_count
+    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_count]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_count]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    $clock_iterm disconnect
+    $clock_iterm connect $tap_net
+    set tap_input [$tap findITerm A]
+    set chosen ""
+    set after ""
+    foreach net $branch {
+      if {[llength [net_loads $net]] >= $clock_cluster_size} {
+        continue
+      }
+      set nearest ""
+      foreach load [net_loads $net] {
+        if {$nearest eq "" || [distance [$load getInst] $gate_x $gate_y] < [distance $nearest $gate_x $gate_y]} {
+          set nearest [$load getInst]
+        }
+      }
+      $tap setLocation {*}[$nearest getLocation]
+      $tap setPlacementStatus PLACED
+      if {[$tap_input getNet] ne "NULL"} {
+        $tap_input disconnect
+      }
+      $tap_input connect $net
+      estimate_parasitics -placement
+      set chosen $net
+      set after [late_arrival $gate_name/GCLK]
+      if {$after <= $wanted} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "no clock net above $gate_name has a load to spare"
+    }
+
+    while {[llength [net_loads $old_net]] == 0} {
+      set driver [net_driver $old_net]
+      if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set next [input_net $buffer]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      set old_net $next
+    }
+    puts $sram_clock_report [format "%-28s %8.3f %8.3f %8.3f %8.3f  %s" $gate_name $capture_mean $wanted \
+      $before $after [$chosen getName]]
+  }
+}
+estimate_parasitics -placement
+close $sram_clock_report
+puts [exec cat [file join $report_dir sram_clocks.rpt]]
 
 # Trunk nets
 # A clock net is trunk when each of its loads is a buffer, an inverter or the clock pin of a

@@ -147,6 +147,14 @@ set clock_trunk_layers {Metal4 Metal5}
 set clock_trunk_rule clock_2w2s
 set clock_tree_masters {sg13g2_buf_* sg13g2_inv_*}
 set clock_trunk_buffer sg13g2_buf_4
+
+# Lead of each SRAM clock over the mean clock arrival at the registers that capture its read data.
+# Release 2.0 clocked the macros 0.14 to 0.25 ns ahead, and its worst read missed 8.00 ns by 0.07 ns
+# (run speed-1). A lead of 0.40 ns leaves about 0.2 ns on every read, and the inputs, with over 4 ns
+# of setup to spare, lose the same.
+set sram_clock_lead 0.40
+set sram_clock_buffer sg13g2_buf_8
+
 set pin_access_rows 1
 set macro_clearance 1.0
 
@@ -168,11 +176,13 @@ set constant_ports {test_mode}
 # Routing capacity held back by layer, so that detailed routing finds room on the crowded lower
 # layers. Metal2 gives up less than the 0.65 that suits most blocks, because the 50 um strip east
 # of u_fb_lg carries most vertical wires that pass the east column, and it overflowed at 0.65.
+# Metal4 and Metal5 carry the trunk's double-width wires, and the SRAM clock taps add ten long ones
+# past the east column's west corners, where 0.15 overflowed by one to four tracks (run speed-2).
 set route_layer_adjustments {
   Metal2 0.30
   Metal3 0.50
-  Metal4 0.15
-  Metal5 0.15
+  Metal4 0.10
+  Metal5 0.10
 }
 set diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10

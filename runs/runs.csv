@@ -20,3 +20,7 @@ signoff-2,2026-12-21,398cd4c,whole sign-off of release 2.0's layout (SIGNOFF PAS
 release-4,2026-12-21,8d69f25,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); a second clean clone gave the same DEF and GDS,1,55289,67997,56.38,2694.24x1349.46,0.629,0.000,0.071,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks
 fix-2,2026-12-21,8d69f25 with the release-4 record,fix stage on release 2.0's base: empty difference (empty patch; DEF and GDS equal the base) and test difference (8 gates and 1 flop on 13 spares; 9 masks); a changed next state refused,1,55289,67997,56.38,2694.24x1349.46,0.655,0.000,0.092,0,0 router markers,flow's two aged corners on the test fix; not signed off
 speed-1,2026-12-21,8d69f25 (layout) with e0ea26e (limits at 8.00 ns),release 2.0 final layout timed at 8.00 ns by sign-off (timing group) and by path class; rtl/ synthesized at 8.00 ns (57442 cells; 53.73% in the frozen core),1,55289,67997,56.38,2694.24x1349.46,-0.071,-0.658,0.071,0,not run,sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
+trace-1,2026-12-21,7c931f8 with the outline of releases 1.0 to 1.2,clock tree stage only: release 2.0's netlist and flow in 1.x's outline (10 levels; 2.174 to 2.481 ns at the tree stage),1,55297,,,2742.72x1375.92,,,,,not run,tree stage estimate; slow_1p08V_125C_aged
+speed-2 a1,2026-12-21,7c931f8 with SRAM clock taps and Metal2 at 0.20,final (routed; decks not run); sign-off timing group,1,55297,,53.00,2694.24x1349.46,0.153,0.000,0.089,0,0 router violations,sign-off timing group: 5 corners x 2 modes; mean pix_clk arrival 2.424 ns
+speed-2 a3,2026-12-21,a4 without the Metal4 and Metal5 change,global route (1 track over; not routed),1,55297,,53.00,2694.24x1349.46,0.178,0.000,0.064,1,not run,flow's estimate at global route; slow_1p08V_125C_aged
+speed-2 a4,2026-12-21,commit of this record,final (routed; decks not run); sign-off timing group,1,55297,,53.00,2694.24x1349.46,0.124,0.000,0.062,0,0 router violations,sign-off timing group: 5 corners x 2 modes; mean pix_clk arrival 2.111 ns
