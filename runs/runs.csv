@@ -23,4 +23,6 @@ speed-1,2026-12-21,8d69f25 (layout) with e0ea26e (limits at 8.00 ns),release 2.0
 trace-1,2026-12-21,7c931f8 with the outline of releases 1.0 to 1.2,clock tree stage only: release 2.0's netlist and flow in 1.x's outline (10 levels; 2.174 to 2.481 ns at the tree stage),1,55297,,,2742.72x1375.92,,,,,not run,tree stage estimate; slow_1p08V_125C_aged
 speed-2 a1,2026-12-21,7c931f8 with SRAM clock taps and Metal2 at 0.20,final (routed; decks not run); sign-off timing group,1,55297,,53.00,2694.24x1349.46,0.153,0.000,0.089,0,0 router violations,sign-off timing group: 5 corners x 2 modes; mean pix_clk arrival 2.424 ns
 speed-2 a3,2026-12-21,a4 without the Metal4 and Metal5 change,global route (1 track over; not routed),1,55297,,53.00,2694.24x1349.46,0.178,0.000,0.064,1,not run,flow's estimate at global route; slow_1p08V_125C_aged
-speed-2 a4,2026-12-21,commit of this record,final (routed; decks not run); sign-off timing group,1,55297,,53.00,2694.24x1349.46,0.124,0.000,0.062,0,0 router violations,sign-off timing group: 5 corners x 2 modes; mean pix_clk arrival 2.111 ns
+speed-2 a4,2026-12-21,ead87e1,final (routed; decks not run); sign-off timing group,1,55297,,53.00,2694.24x1349.46,0.124,0.000,0.062,0,0 router violations,sign-off timing group: 5 corners x 2 modes; mean pix_clk arrival 2.111 ns
+signoff-3,2026-12-21,ead87e1,whole sign-off of release 2.1's layout at 8.00 ns (SIGNOFF PASS) with --record; own scripts and drop-in check,1,55289,67848,56.31,2694.24x1349.46,0.124,0.000,0.062,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
+grade-115,2026-12-21,ead87e1,release 2.1's final layout timed at 8.70 ns by sign-off's timing group (every slack item passed; period check fails against the 8.00 ns limit) and all bench runs on the final netlist at 8.70 ns,1,55289,67848,56.31,2694.24x1349.46,0.824,0.000,0.062,0,not run,sign-off timing group: 5 corners x 2 modes; pix_clk 8.70 ns
