@@ -321,3 +321,44 @@ The review recomputed the outline at 53% from the floorplan script's own arithme
      - minor
      - Each bank's stock stays as planned, one clock gate to two flops.
      - the spare map of release-4
+
+
+Speed grade 2.1 (125 MHz)
+-------------------------
+
+The review of the 125 MHz grade read the requirements, release 2.0's documents, constraints, configuration and bench, and the locked limits with ``pix_clk`` at 8.00 ns and the outline goal narrowed to release 2.0's die. It ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - Synthesis reads the functional constraints, so 8.00 ns synthesizes ``rtl/`` again. At 2.0's core the floorplan check allows 0.16 point (about 5,700 um2 of cells), while 0.19 ns of target had moved the size by 2.4% in an earlier run. A growth like that fails the floorplan check, and its pending row would block ``--release``.
+     - serious
+     - Speed-1 synthesized at 8.00 ns: 3.3% more cell area, 53.73% in the frozen core. Synthesis keeps 2.0's target of 8.70 ns in the constraints' synthesis branch, with the reason there, and timing is closed after placement.
+     - speed-1, the floorplan check of release-5
+   * - R17
+     - Port budgets count from the mean clock arrival (``pix_clk`` 2.080 ns at the aged slow corner in 2.0), and the top level is balanced to it. Reshaping the tree can move it by up to 0.47 ns, as 2.0's rebuild did, and at the fast corner the readout hold budget would then turn negative.
+     - serious
+     - Placement and the tree builder work against 2.0's target, so the tree over the registers is 2.0's, and the SRAM taps change only the SRAM branches. A first build at 8.00 ns had moved the mean by 0.34 ns. A script holds pins, outline, scan ports and the mean arrivals of both clocks at every corner to 2.0's within 50 ps, and was seen to fail once on each.
+     - speed-2, the drop-in check of release-5
+   * - R18
+     - The merge latency is exactly 11 cycles, not at most 12: the locked bench fails every beat of another latency. A new stage for the lanes' threshold compare would pass the limit and fail all twelve runs.
+     - serious
+     - No stage is added. Logic may move between the existing stages, and in the end no RTL change was needed.
+     - the bench of signoff-3 and release-5
+   * - R19
+     - An RTL change while the bench is locked redraws mutants on the changed lines. At 27 of 30 against a bar of 26, one new survivor and one proof out of time give 25, which fails with no remedy.
+     - serious
+     - An RTL change lands only after sign-off's mutant check gives 27 of 30 and 16 of 20 or better, and otherwise the fix stays in the tree and placement. The grade closed in the tree and placement, so ``rtl/`` is unchanged.
+     - the mutant check of release-5
+   * - R20
+     - The job quoted release 1.x's figures (a read of 7.34 ns, a macro clocked 0.28 ns late, near-misses of +0.771 and +0.737 ns) as 2.0's, and said the port budgets move alike. Only ``rd_*`` and ``px_*`` lose 0.70 ns: the AHB-Lite budgets are on ``hclk`` and the functional-mode scan budgets are a share of the period.
+     - minor
+     - Speed-1 timed 2.0's own layout at 8.00 ns and replaced those figures, and the specification states the budget change per interface.
+     - speed-1

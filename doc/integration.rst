@@ -37,43 +37,47 @@ Release 2.0 has a new outline, a die of 2694.24 x 1349.46 um (core 2674.08 x 132
 Clocks
 ------
 
-``pix_clk`` (8.70 ns) and ``hclk`` (20.0 ns) are asynchronous, and every path between them goes through a synchronizer or is held data released by a synchronized handshake. The block's SDC bounds these paths to the shorter period. Each clock enters on Metal5 at the west edge, runs east on a Metal4 and Metal5 trunk to the root clock gates, and has leaf trees below them. The table gives the mean clock arrival at the block's registers, which the port budgets count from, so the top level balances its own registers at the block's ports to these figures. Skew is the spread of arrivals at the registers that face the ports (readout and output registers on ``pix_clk``, the AHB front end on ``hclk``).
+``pix_clk`` (8.00 ns from release 2.1, 8.70 ns before) and ``hclk`` (20.0 ns) are asynchronous, and every path between them goes through a synchronizer or is held data released by a synchronized handshake. The block's SDC bounds these paths to the shorter period. Each clock enters on Metal5 at the west edge, runs east on a Metal4 and Metal5 trunk to the root clock gates, and has leaf trees below them. The table gives the mean clock arrival at the block's registers, which the port budgets count from, so the top level balances its own registers at the block's ports to these figures. Skew is the spread of arrivals at the registers that face the ports (readout and output registers on ``pix_clk``, the AHB front end on ``hclk``).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``pix_clk`` mean arrival
+     - ``pix_clk`` mean arrival (2.0)
      - ``pix_clk`` port skew
-     - ``hclk`` mean arrival
+     - ``hclk`` mean arrival (2.0)
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 2.023 ns
-     - 0.085 ns
-     - 1.188 ns
-     - 0.145 ns
+     - 2.054 ns (2.023)
+     - 0.098 ns
+     - 1.188 ns (1.188)
+     - 0.148 ns
    * - ``slow_1p08V_125C_aged``
-     - 2.080 ns
-     - 0.088 ns
-     - 1.223 ns
-     - 0.149 ns
+     - 2.111 ns (2.080)
+     - 0.101 ns
+     - 1.223 ns (1.223)
+     - 0.153 ns
    * - ``typ_1p20V_25C``
-     - 1.300 ns
-     - 0.053 ns
-     - 0.761 ns
-     - 0.094 ns
+     - 1.324 ns (1.300)
+     - 0.062 ns
+     - 0.761 ns (0.761)
+     - 0.098 ns
    * - ``fast_1p32V_m40C``
-     - 0.877 ns
-     - 0.042 ns
-     - 0.519 ns
-     - 0.063 ns
+     - 0.897 ns (0.877)
+     - 0.060 ns
+     - 0.519 ns (0.519)
+     - 0.067 ns
    * - ``fast_1p32V_m40C_aged``
-     - 0.899 ns
-     - 0.041 ns
-     - 0.533 ns
-     - 0.065 ns
+     - 0.919 ns (0.899)
+     - 0.059 ns
+     - 0.533 ns (0.533)
+     - 0.068 ns
 
-The figures come from run signoff-2, the layout of release 2.0. Its clock tree is built anew on the new placement, and ``pix_clk`` arrives 0.47 ns earlier at the slow corners than in release 1.2 (2.553 ns at ``slow_1p08V_125C_aged``) and 0.14 ns earlier at the fast ones, because most of its registers sit two buffer levels closer to the port. ``hclk`` arrives up to 0.05 ns later. A top level balanced to release 1.x must be balanced again. The late copy of ``STICKY[5]`` on a spare clock gate is gone, so the ``hclk`` port skew is back to 0.149 ns at ``slow_1p08V_125C_aged`` (0.282 ns in release 1.2), and over all registers sign-off's clock check gives a largest skew of 0.212 ns (0.518 ns in release 1.2) and a largest slew at a register clock pin of 141 ps (at ``typ_1p20V_25C``).
+The figures come from the layout of release 2.1 (run signoff-3), with release 2.0's in brackets. Release 2.1 is a drop-in for 2.0: the pins, outline, scan ports and macro arrangement are 2.0's, and ``make dropin_check`` holds them and each clock's mean arrival at every corner to 2.0's, within 50 ps for the arrivals. ``pix_clk`` arrives 19 to 31 ps later than in 2.0 and ``hclk`` within 1 ps, so a top level balanced to release 2.0 needs no change for them. The netlist, the placement and the tree over the registers are 2.0's. What changed is the SRAM clocks: each SRAM's clock gates take their clock from a tap buffer (``sram_clock_tap_N``) higher up the tree, so that the macros are clocked 0.33 to 0.73 ns ahead of the mean arrival at the registers that capture their read data (the specification's clocking section). The SRAMs are inside the block and their clock does not reach a port. Over all registers sign-off's clock check gives a largest skew of 0.238 ns (0.212 ns in 2.0) and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``).
+
+Release 2.0 had a tree 0.47 ns earlier at the slow corners than release 1.2 (2.553 ns at ``slow_1p08V_125C_aged``). The depth follows the placement, and in 1.x's outline the same netlist and flow give a tree about 0.27 ns later (run trace-1). A top level balanced to release 1.x must be balanced again.
+
+Besides the clock arrivals, the top level sees these changes from release 2.0. The timing views and the views' SDC are written at 8.00 ns. The LEF keeps every pin's shape and layer, but the antenna figures of some pins differ, since the routing inside changed. The power at full load rises with the clock, to 20.1 mW of standard cells and 29.3 mW in all at the typical corner (``make power``, 18.4 and 26.9 mW in 2.0 at 8.70 ns). Port budgets at ``rd_*`` and ``px_*`` are the same absolute delays, so the block's own share shrinks as the port timing table says.
 
 Resets
 ------
@@ -93,13 +97,13 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
    * - ports
      - budget outside the block
    * - ``rd_*``
-     - arrive at most 3.5 ns after ``pix_clk``, hold 0 ns
+     - arrive at most 3.5 ns after ``pix_clk``, hold 0 ns, which leaves the block 4.24 ns at 8.00 ns after uncertainty (4.94 ns at 8.70 ns)
    * - ``px_*``
-     - required at most 3.9 ns before the next ``pix_clk`` edge
+     - required at most 3.9 ns before the next ``pix_clk`` edge, which leaves the block 3.84 ns at 8.00 ns (4.54 ns at 8.70 ns)
    * - AHB-Lite inputs and outputs
-     - 10 ns of the 20 ns ``hclk`` period on each side
+     - 10 ns of the 20 ns ``hclk`` period on each side, not moved by the pixel clock
    * - ``scan_in``, ``scan_out``
-     - 25% of the period in every mode
+     - 25% of the period in every mode, 2.0 ns of the 8.00 ns ``pix_clk`` in functional mode
 
 Inputs are characterized with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load. Every readout input and merged output is registered at the port with no logic between pin and flop.
 
@@ -111,7 +115,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Release 2.1 has 2.0's placement, and its chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +185,7 @@ Release 2.0 is a base-layer revision with a new outline, so every mask is new. A
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are TopMetal2 straps, 17 for ``VDD`` and 18 for ``VSS`` on release 2.0's shorter core (18 and 18 before), and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.093% (1.11 mV at 1.20 V) from those pins to the worst cell at the workload's 13.7 mW, with ideal supplies at the pins (run signoff-2). The drops of the block and the chip add, so the chip's grid may drop up to 2.9% (34.8 mV) of the 3% per rail at the block's pins.
+The block's supply pins are TopMetal2 straps, 17 for ``VDD`` and 18 for ``VSS`` on release 2.0's shorter core (18 and 18 before), and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.101% (1.21 mV at 1.20 V) from those pins to the worst cell at the workload's 15.0 mW at 8.00 ns, with ideal supplies at the pins (run signoff-3; release 2.0 read 0.093% at 13.7 mW). The drops of the block and the chip add, so the chip's grid may drop up to 2.9% (34.8 mV) of the 3% per rail at the block's pins.
 
 Metal fill and density
 ----------------------
@@ -289,7 +293,7 @@ The views leave out the input driving cell, since the top level's own drivers co
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
 
-``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Release 2.0's views were compared at the two aged corners (run signoff-2): the AHB inputs' hold is up to 14.0 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C_aged``, 13.7 ps on ``hwdata[8]`` at ``fast_1p32V_m40C_aged``), and every other group at most 1.3 ps. Setup of an output is its late clock to output, and hold its early one.
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Release 2.0's views were compared at the two aged corners (run signoff-2): the AHB inputs' hold is up to 14.0 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C_aged``, 13.7 ps on ``hwdata[8]`` at ``fast_1p32V_m40C_aged``), and every other group at most 1.3 ps. Release 2.1's views, at 8.00 ns, were compared at all five corners again (run signoff-3): the AHB inputs' hold is up to 17.1 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C``), and every other group at most 1.2 ps (``scan_out[5]`` hold at the same corner). Setup of an output is its late clock to output, and hold its early one.
 
 .. list-table::
    :header-rows: 1
@@ -325,4 +329,4 @@ The model writer drops a derate on delay arcs but keeps it on setup and hold che
      - 0.5 ps
      - 0.7 ps
 
-The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, on release 1.1 the worst is 12.1 ps and on release 2.0 14.0 ps, so the 18 ps margin covers all three. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, on release 1.1 the worst is 12.1 ps, on release 2.0 14.0 ps at the aged corners and on release 2.1 17.1 ps at ``slow_1p08V_125C``, so the 18 ps margin covers all four, release 2.1 by 0.9 ps. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.

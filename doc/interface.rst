@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - west
-     - pixel clock, 8.70 ns
+     - pixel clock, 8.00 ns (125 MHz), 8.70 ns for the 115 MHz part
    * - ``pix_rst_n``
      - in
      - 1
@@ -352,4 +352,4 @@ Where requests meet
 Frame timing
 ------------
 
-At 1920 x 1536 and 40 frames per second, a row of three 480-beat reads takes 1440 cycles with blanking, and the ratio table must be rewritten within 16 blanking rows (23,040 cycles) after ``rd_eof``. The merge latency is exactly 11 ``pix_clk`` cycles, from the edge that samples an OV beat at ``rd_data`` to the edge that launches its pixel at ``px_data``.
+At 1920 x 1536 and 40 frames per second on the 115 MHz part, or 43 frames per second on the 125 MHz part with the same blanking in cycles, a row of three 480-beat reads takes 1440 cycles with blanking, and the ratio table must be rewritten within 16 blanking rows (23,040 cycles) after ``rd_eof``. The merge latency is exactly 11 ``pix_clk`` cycles, from the edge that samples an OV beat at ``rd_data`` to the edge that launches its pixel at ``px_data``.

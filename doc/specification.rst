@@ -3,7 +3,7 @@ HDR merge engine specification
 
 The HDR merge engine (``hdr_merge``) sits on the logic die of a stacked 3 MP automotive image sensor. The column ADCs read every pixel row three times: high conversion gain (HG), low conversion gain (LG) and the lateral-overflow capacitor (OV). The engine holds the HG and LG reads of a row in line buffers until the OV read arrives, then merges the three captures into four 20-bit linear pixels per cycle. The gain ratios between the captures are fitted per zone from the image itself and rewritten once per frame.
 
-The block is one flat level on IHP SG13G2. It runs on a 115 MHz pixel clock (``pix_clk``, 8.70 ns) and holds its registers on a 50 MHz AHB-Lite fabric clock (``hclk``, 20.0 ns), asynchronous to it. Ports and registers are listed in the HDR merge engine interface document, and the design review's findings, with the test or run that covers each, in the design review record.
+The block is one flat level on IHP SG13G2. It runs on a 125 MHz pixel clock (``pix_clk``, 8.00 ns) from release 2.1, which also serves the 115 MHz product of releases 1.0 to 2.0 (8.70 ns), and holds its registers on a 50 MHz AHB-Lite fabric clock (``hclk``, 20.0 ns), asynchronous to it. Ports and registers are listed in the HDR merge engine interface document, and the design review's findings, with the test or run that covers each, in the design review record.
 
 Number formats
 --------------
@@ -285,7 +285,7 @@ Size
 
 ``FIT_LANES`` is the parameter that moves size most. The plan estimated about 33,000 placed cells with two fit lanes, and the first full synthesis counted 85,120 cells (8,668 registers, 1.138 mm2 of standard cells). One fit lane costs about 6,700 cells, because it holds four products and two band tests, and IHP SG13G2 has no full-adder cell to build them from. Each merge lane needs eight multiplications (two gains, two ramps, two thresholds and the blend), about 10,600 cells as first written. ``FIT_LANES`` is therefore 1, the setting nearest the estimate, and a quarter of each zone's pixels are fitted. The function is otherwise unchanged.
 
-The planned size is the measured one. At the first RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis then took it to about 55,300 synthesized cells (6,237 registers, as sign-off counts them, and 6,247 with the late-gain flag of release 1.2). Release 2.0 routes as 67,997 cells, of which 1,932 are spares. The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
+The planned size is the measured one. At the first RTL freeze the block synthesized to about 65,000 cells and routed as about 76,000. Register-level clock gating in synthesis then took it to about 55,300 synthesized cells (6,237 registers, as sign-off counts them, and 6,247 with the late-gain flag of release 1.2). Release 2.0 routes as 67,997 cells, of which 1,932 are spares, and release 2.1 as 67,848 on the same netlist and placement. The specification's limit of 66,000 cells stays as the ceiling on synthesized cells. The run records keep the figures of each run.
 
 RTL freeze
 ----------
@@ -301,9 +301,11 @@ The outline is a 2:1 rectangle sized from the measured area. The eight SRAMs tak
 
 The macros sit where their data go. ``u_lb_hg`` and ``u_lb_lg`` are in the north row beside the readout pins, and ``u_rt_0`` at the north-east corner. ``u_wb_0``, ``u_wb_1`` and ``u_rt_1`` are in the south row, near the merged output. The two fitter banks stack in the east column, ``u_fb_lg`` facing down and ``u_fb_ov`` facing up across their own channel. Every SRAM has its pins on one edge, so the north row and ``u_fb_lg`` are placed N and the south row and ``u_fb_ov`` FS, and every pin edge faces logic. A macro keeps 40 um clear on its closed edges, and each pin edge faces a channel of at least 100 um. The rd and px channels between the row macros are at least 120 um wide. The east column needs 40 + 220 + 100 + 191 + 100 + 191 + 100 + 191 + 40 = 1173 um of core height and the north row 40 + 784.5 + 120 + 784.5 + 50 + 417 + 40 = 2236 um of width, so the arrangement needs a core of at least about 2240 x 1180 um. Release 2.0's netlist needs 0.789 mm2 of standard cells with their scan twins and 1.001 mm2 of macros, which gives a die of 2694.2 x 1349.5 um and a core of 2674.1 x 1326.8 um. The arrangement fits, the east column's three pin channels get 151 um each, and the spare width goes to the rd and px channels (about 558 um each). Against releases 1.0 to 1.2 the core loses 136,000 um2, 5.1% of its area outside the macros, and the standard cells fill that area to 34.5% at the start of placement, where they filled 32.7%.
 
-A register-to-register stage at the aged slow corner has (8.70 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.8 ns of fresh-slow delay, 6.7 ns after clock OCV. Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered with no logic in front, close to its pins. The readout inputs leave 8.70 - 3.5 - 0.26 = 4.9 ns from pin to port flop, and the merged outputs 8.70 - 3.9 - 0.26 = 4.5 ns from the mean clock arrival to the pin.
+A register-to-register stage at the aged slow corner has (8.00 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.18 ns of fresh-slow delay, about 6.1 ns after clock OCV (6.8 ns at release 2.0's 8.70 ns). Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered with no logic in front, close to its pins, and the clock tree gives each SRAM a lead (below). The readout inputs leave 8.00 - 3.5 - 0.26 = 4.24 ns from pin to port flop, and the merged outputs 8.00 - 3.9 - 0.26 = 3.84 ns from the mean clock arrival to the pin. Both are 0.70 ns less than at 8.70 ns, because the two port delays are absolute. The AHB-Lite budgets are on ``hclk`` and do not move, and the functional-mode scan ports keep 25% of the period, so they shrink with it.
 
-``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. ``hclk`` has its own small tree in the west, where the register interface sits. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
+``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. Release 2.1 runs ``pix_clk`` at 8.00 ns on release 2.0's netlist and placement, and both are made at release 2.0's target of 8.70 ns. At 8.00 ns synthesis grew the cell area by 3.3%, past the floorplan check's tolerance, and placement moved the units so that the tree builder put one more buffer level in front of the root gates, and the mean arrival at the registers came out at 2.424 ns against 2.080 ns at the aged slow corner (runs speed-1 and speed-2). The tree builder also weighs the data paths, so it too works against 8.70 ns and builds release 2.0's tree, and repair closes 8.00 ns from the tree on.
+
+SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and gives each gate a buffer of its own (``sram_clock_tap_N``) that taps the gate's branch higher up, at the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The tap sits at that net's load nearest the gate. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
 
 Spare cells
 -----------
