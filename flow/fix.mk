@@ -1,5 +1,5 @@
-# Metal-only fix stage on release 2.0's final database
-# rtl/ stays release 2.0's RTL. A fix is an RTL difference, applied to a copy of rtl/ and synthesized.
+# Metal-only fix stage on the released final database (release 2.1)
+# rtl/ stays the release's RTL. A fix is an RTL difference, applied to a copy of rtl/ and synthesized.
 # Its logic patch comes from the two netlists, goes onto the spares of the routed base, and only the
 # changed nets are routed again. FIX_STAGE gives a second difference a folder of its own, as for
 # the stage's own test difference (ECO_DIFF=eco/tests/test_flag.patch FIX_STAGE=eco_test).
@@ -7,9 +7,9 @@ ECO_DIFF ?= eco/rtl.patch
 FIX_STAGE ?= eco
 FIX := $(BUILD)/$(FIX_STAGE)
 
-# The base must be release 2.0 exactly, as its release record gives it. Until that record is
-# written, a test of the stage names a record of its own hashes, kept outside the repository.
-BASE_RECORD ?= runs/2026-12-21-release-4.rst
+# The base must be the release exactly, as its release record gives it. A test of the stage on
+# another build names a record of its own hashes, kept outside the repository.
+BASE_RECORD ?= runs/2026-12-21-release-5.rst
 BASE_CHECK := $(BUILD)/base_check/passed
 
 # The stamp names the record too, so that a check passed on one record is never taken for another
@@ -22,8 +22,8 @@ $(BASE_CHECK): $(BUILD)/base_check/inputs.sha256
 	@sed -n 's|^ *\([0-9a-f]\{64\}\)  build/hdr_merge/final/\(hdr_merge\.[a-z]*\)$$|\1  \2|p' $(BASE_RECORD) > $(@D)/expected.sha256
 	@[[ $$(wc -l < $(@D)/expected.sha256) -eq 2 ]] || { echo "the base record gives no DEF and GDS hashes"; exit 1; }
 	@cd $(FINAL) && sha256sum $(DESIGN).def $(DESIGN).gds | tee $(abspath $(@D))/built.sha256
-	@cmp -s $(@D)/expected.sha256 $(@D)/built.sha256 || { echo "the rebuilt base differs from release 2.0"; exit 1; }
-	@echo "base equals release 2.0"
+	@cmp -s $(@D)/expected.sha256 $(@D)/built.sha256 || { echo "the rebuilt base differs from the release in $(BASE_RECORD)"; exit 1; }
+	@echo "base equals the release in $(BASE_RECORD)"
 	@cp $(@D)/built.sha256 $@
 
 base_check: $(BASE_CHECK)

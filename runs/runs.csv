@@ -27,3 +27,4 @@ speed-2 a4,2026-12-21,ead87e1,final (routed; decks not run); sign-off timing gro
 signoff-3,2026-12-21,ead87e1,whole sign-off of release 2.1's layout at 8.00 ns (SIGNOFF PASS) with --record; own scripts and drop-in check,1,55289,67848,56.31,2694.24x1349.46,0.124,0.000,0.062,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
 grade-115,2026-12-21,ead87e1,release 2.1's final layout timed at 8.70 ns by sign-off's timing group (every slack item passed; period check fails against the 8.00 ns limit) and all bench runs on the final netlist at 8.70 ns,1,55289,67848,56.31,2694.24x1349.46,0.824,0.000,0.062,0,not run,sign-off timing group: 5 corners x 2 modes; pix_clk 8.70 ns
 release-5,2026-12-21,bbc78cb,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); a second clean clone gave the same DEF and GDS,1,55289,67848,56.31,2694.24x1349.46,0.124,0.000,0.062,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
+fix-3,2026-12-21,bbc78cb with the release-5 record,fix stage on release 2.1's base: empty difference (empty patch; DEF and GDS equal the base) and test difference (8 gates and 1 flop on 14 spares; 9 masks); a changed next state refused,1,55289,67848,56.31,2694.24x1349.46,0.165,0.000,0.116,0,0 router markers,flow's two aged corners on the test fix; not signed off
