@@ -175,12 +175,12 @@ The block holds 69 banks of spare cells for metal-only fixes, 1,932 cells in all
 
 Release 2.0 uses no spare. The late-gain flag that release 1.2 made on 37 spares of release 1.1 is part of 2.0's logic, placed, scanned and clocked by the tree like every other register, and every bank holds its full stock.
 
-A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks. ``make fix`` rebuilds release 2.0 from the tree and holds its DEF and GDS to the SHA-256 in the release record before it patches anything. The change stands in ``eco/rtl.patch`` and is applied to a copy of ``rtl/``, which the release's script synthesizes. ``scripts/eco_patch.py`` takes the fan-in cones of the new registers and of the outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. A change to the next state of an existing register cannot be made this way, and the patch step stops on it. ``make masks`` then lists the masks that the fix changes.
+A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks. ``make fix`` rebuilds the release (2.1 from release 2.1 on) from the tree and holds its DEF and GDS to the SHA-256 in the release record before it patches anything. The change stands in ``eco/rtl.patch`` and is applied to a copy of ``rtl/``, which the release's script synthesizes. ``scripts/eco_patch.py`` takes the fan-in cones of the new registers and of the outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. A change to the next state of an existing register cannot be made this way, and the patch step stops on it. ``make masks`` then lists the masks that the fix changes.
 
 Masks to make
 ~~~~~~~~~~~~~
 
-Release 2.0 is a base-layer revision with a new outline, so every mask is new. A metal-only order on 2.0 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
+Release 2.0 is a base-layer revision with a new outline, so every mask is new. Release 2.1 has 2.0's placement but its own clock taps and routing, so its base layers differ from 2.0's too and it is a mask set of its own. A metal-only order on 2.1 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
 
 Power grid and IR drop
 ----------------------

@@ -141,6 +141,6 @@ Where the figures went
 - 149 fewer cells: the layout has 258 fewer hold buffers (1,997 against 2,255), since with the SRAMs clocked 0.33 to 0.73 ns earlier their inputs need less delay for hold, while the repair at 8.00 ns added 288 setup buffers (5,804 against 5,516) and rebuilt some logic as 795 gates of its own in place of more synthesized ones, and the ten taps came in. The standard-cell area fell by 2,419 um2.
 - Wire length and vias rose by 2.1% and 2.4%: the ten taps' trunk wires and the repair at 8.00 ns.
 - Power rose with the clock. Full load rose by 9.0% and the workload's power by 9.4%, about the ratio of the periods (8.70 / 8.00 = 1.0875). Idle rose by 14.6%, more than the clock, since the SRAM clock taps and the tree above them run in idle too, and idle is now 12.9% of full load against the limit of 15%. The IR drop rose with the current, at the same buffer of the fitter's tree.
-- The mutant check caught 26 of 30 in the overall draw. The RTL and the bench are 2.0's, and the difference is one mutant: mutant 15 (bit 4 of ``u_solver.step_next`` stuck at 1 where the step holds), whose analysis in 2.0's run proved in 8.6 s that it changes only a RAM's idle pins, so it was set aside and redrawn. In this run that analysis stopped after 6.9 s with no verdict, while three other jobs shared the machine (the CI run, the 8.70 ns timing run and the views comparison), so it counted as a survivor. The test bench's README lists this hazard. The score is still over the bar of 85%, and the release run (run release-5) repeats the check.
+- The mutant check caught 26 of 30 in the overall draw. The RTL and the bench are 2.0's, and the difference is one mutant: mutant 15 (bit 4 of ``u_solver.step_next`` stuck at 1 where the step holds), which 2.0's run set aside after its analysis proved in 8.6 s that it changes only a RAM's idle pins. In this run that analysis reached its CPU limit of 13 s with no verdict (the proof engine at frame 14 and 6.9 s, where 2.0's proved at frame 39), so the mutant counted as a survivor. Three other jobs shared the machine at the time, but the clean release run (release-5) ended the same way on an otherwise quiet machine, so the load is not the cause. Why the analysis takes longer at 8.00 ns was not traced. The score is still over the bar of 85%, with one mutant to spare.
 
 Not run here: a comparison of the GDS with 2.0's, and power and IR drop at 8.70 ns.

@@ -38,7 +38,7 @@ Release 2.1 is the 125 MHz grade of release 2.0 on the same RTL, netlist, outlin
 
 Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5 and a clock lead for every SRAM, register-level clock gating, 69 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), the starting utilization of 53%, the drop-in for release 2.0, and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of release 2.1's layout (run signoff-3) gave SIGNOFF PASS, and the project's own scripts passed on its netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map, the floorplan check and the drop-in check. `signoff/pending` is empty.
 
-Open: a mutant score with little margin. In run signoff-3 sign-off caught 26 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%), where release 2.0's run caught 27 of 30. The RTL and the bench are 2.0's. Mutant 15, which 2.0's run set aside after its analysis proved that it changes only a RAM's idle pins, counted as a survivor because that analysis stopped unfinished while other jobs shared the machine. Of the three survivors of 2.0's draw, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. The bench and its case data are held by the specification's lock, so they cannot change in this release. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 17.1 ps of optimism on AHB input hold, which the 18 ps margin that the integration notes ask the top level to add still covers.
+Open: a mutant score with little margin. In run signoff-3 sign-off caught 26 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%), where release 2.0's run caught 27 of 30. The RTL and the bench are 2.0's. Mutant 15, which 2.0's run set aside after its analysis proved that it changes only a RAM's idle pins, counts as a survivor at 8.00 ns, because that analysis now reaches sign-off's CPU limit with no verdict (runs signoff-3 and release-5, the second on a quiet machine); the cause was not traced. One more survivor would take the score under the bar, and the bench cannot gain a test while it is locked. Of the three survivors of 2.0's draw, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. The bench and its case data are held by the specification's lock, so they cannot change in this release. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 17.1 ps of optimism on AHB input hold, which the 18 ps margin that the integration notes ask the top level to add still covers.
 
 The equivalence checker proves the stitched netlist of global placement equal to the RTL in CI. It left routed netlists of this block undecided after 25 minutes (release 1.1's and 1.2's), so sign-off's own equivalence check takes the routed netlist.
 
@@ -54,9 +54,9 @@ Release 2.1 is the 125 MHz speed grade of release 2.0 (`pix_clk` at 8.00 ns), a 
 - The mean clock arrival at the registers stays within 31 ps of 2.0's at every corner (`pix_clk` 2.111 against 2.080 ns at `slow_1p08V_125C_aged`), and `make dropin_check` holds pins, outline, scan ports and arrivals to 2.0's. Why 2.0's tree is two levels shorter than 1.2's was traced to the outline (run trace-1).
 - No RTL change was needed, so the bench and coverage figures are 2.0's and the merge latency stays exactly 11 cycles. The mutant count moved by one mutant whose analysis did not finish (see Open).
 - The same layout at 8.70 ns has +0.824 ns of setup and the bench passes on its final netlist at that period (run grade-115), so release 2.1 also serves the 115 MHz product.
-- The metal-only fix stage keeps release 2.0's base until 2.1's release record lands, and then takes 2.1's final database, held to the SHA-256 in that record.
+- The metal-only fix stage (`make fix`) takes 2.1's final database as its base, held to the SHA-256 in 2.1's release record. With the empty difference of record it derives an empty patch and leaves the layout as it is, byte for byte, and its test difference (`eco/tests/test_flag.patch`, a new flag on a free `hrdata` bit) maps onto 14 spares in 5 banks and routes with no violation (run fix-3).
 
-Release 2.1 is the commit that holds this README (tag `v2.1` in the working checkout); its release record gives the commit, the SHA-256 of the final DEF and GDS and the clean rebuild.
+Release 2.1 is commit bbc78cb (tag `v2.1`). Run release-5 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built and every recorded figure within its bounds, and the project's own scripts, the drop-in check among them, passed on the final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build, and CI passed on the release commit in 580 s (9 of 9 steps). A second clean clone gave the same final DEF and GDS, whose SHA-256 the record [runs/2026-12-21-release-5.rst](runs/2026-12-21-release-5.rst) gives, and which the fix stage's base check reads ([runs/2026-12-21-fix-3.rst](runs/2026-12-21-fix-3.rst)). The commits after the release commit change only run records, notes, the fix stage's base record and the documents' figures.
 
 ## Earlier releases
 
