@@ -15,7 +15,7 @@ hdr_merge,hold_slack_ns,0.062279
 hdr_merge,max_delays_ns,48
 hdr_merge,merge_latency_spread,0
 hdr_merge,period_ns,8
-hdr_merge,power_mw,15.0341
+hdr_merge,power_mw,29.1433
 hdr_merge,setup_slack_ns,0.123976
 hdr_merge,synth_cells,55289
 hdr_merge,timed_endpoints,28027

@@ -109,6 +109,12 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot", "hmastlock"]
 reason = "only word transfers are supported, so the byte address bits are not read; a register slave answers sequential and non-sequential transfers alike, and burst type, protection and locking do not change its answer"
 
+# Power and static IR drop over the workload's full-load window, from the first frame's start to the
+# end of its last beat, which the bench prints; the whole run would average in its idle stretches
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # Faults of the late-gain flag that the bench must catch
 [[fault]]
 patch = "tests/faults/gains_late_set_dropped.patch"
