@@ -181,3 +181,16 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Mean clock arrival at the registers of each clock and corner, which the drop-in holds within 50 ps
+proc report_mean_arrivals {label} {
+  set report [open [file join $::report_dir arrivals.rpt] w]
+  foreach clock $::clock_ports {
+    foreach corner $::timing_corners {
+      set line [format "%s: mean arrival %s %s %.4f ns" $label $clock $corner [mean_clock_arrival $clock $corner]]
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}

@@ -262,6 +262,7 @@ dict for {wrapper macro} [find_macros] {
 estimate_parasitics -placement
 close $sram_clock_report
 puts [exec cat [file join $report_dir sram_clocks.rpt]]
+report_mean_arrivals "Tree"
 
 # Trunk nets
 # A clock net is trunk when each of its loads is a buffer, an inverter or the clock pin of a
