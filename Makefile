@@ -325,6 +325,25 @@ power: $(KIT)/graded
 	awk -v idle=$$idle -v full=$$full -v limit=$(POWER_LIMIT_PCT) 'BEGIN { ratio = 100 * idle / full; \
 	  printf "idle over full-load standard-cell power %.1f%%, limit %s%%\n", ratio, limit; exit !(ratio <= limit) }'
 
+# Power by group, unit and instance, over the windows that make power leaves, on the same netlist
+.PHONY: power_breakdown
+power_breakdown: NETLIST = $(RELEASE)/$(DESIGN).v
+power_breakdown: export POWER_NETLIST = $(NETLIST)
+power_breakdown: export POWER_SPEF = $(SPEF)
+power_breakdown: export POWER_LIBS = $(TYPICAL_LIBS)
+power_breakdown: export POWER_SCOPE = hdr_merge_tb/dut
+power_breakdown: $(KIT)/graded
+	@ls $(POWER_DIR)/idle.vcd $(POWER_DIR)/full.vcd > /dev/null
+	@for window in full idle; do \
+	  POWER_VCD=$(POWER_DIR)/$$window.vcd POWER_INSTANCES=$(POWER_DIR)/$${window}_instances.txt \
+	    sta -no_splash -threads $(THREADS) -exit scripts/power_breakdown.tcl > $(POWER_DIR)/$${window}_breakdown.log 2>&1 \
+	    || { tail -n 5 $(POWER_DIR)/$${window}_breakdown.log; exit 1; }; \
+	done
+	python3 scripts/power_breakdown.py --netlist $(NETLIST) --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --spef $(SPEF) --window full=$(POWER_DIR)/full_instances.txt --window idle=$(POWER_DIR)/idle_instances.txt \
+	  > $(POWER_DIR)/breakdown.txt
+	@head -n 20 $(POWER_DIR)/breakdown.txt
+
 # Tests of every landing
 # Each step logs to build/check. The layout checks need the flow, so they are failed unrun when it fails.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
