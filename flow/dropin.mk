@@ -1,9 +1,10 @@
-# Drop-in check against release 2.0: pins, outline, scan ports and mean clock arrivals
+# Drop-in check against releases 2.0 and 2.1: pins, outline, scan ports and mean clock arrivals
+# The top level was balanced to 2.0's arrivals and may since have taken 2.1's, so both hold.
 # It reads the views and sign-off's extracted parasitics as they are, so it runs after make signoff.
 # Each corner is timed in a session of its own, since every figure is the mean of one corner.
 DROPIN_DIR ?= build/dropin
 DROPIN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
-DROPIN_REFERENCE := views/release_2.0
+DROPIN_RELEASES := 2.0 2.1
 
 .PHONY: dropin_check
 dropin_check: $(KIT)/graded
@@ -21,7 +22,9 @@ dropin_check: $(KIT)/graded
 	    echo "arrivals at $$corner failed ($$log):"; tail -n 5 $$log; failed=1; \
 	  fi; \
 	done; \
-	python3 scripts/dropin_check.py --lef $(VIEWS)/$(DESIGN).lef --pins $(VIEWS)/$(DESIGN).pins \
-	  --arrivals $(DROPIN_DIR) --reference $(DROPIN_REFERENCE) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-	  || failed=1; \
+	for release in $(DROPIN_RELEASES); do \
+	  python3 scripts/dropin_check.py --lef $(VIEWS)/$(DESIGN).lef --pins $(VIEWS)/$(DESIGN).pins \
+	    --arrivals $(DROPIN_DIR) --reference views/release_$$release --release $$release --design $(DESIGN) \
+	    --corners $(VIEW_CORNERS) || failed=1; \
+	done; \
 	[[ $$failed -eq 0 ]]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a built block to release 2.0's pins, outline, scan ports and mean clock arrivals."""
+"""Holds a built block to an earlier release's pins, outline, scan ports and mean clock arrivals."""
 
 import argparse
 import re
@@ -12,6 +12,7 @@ SCAN_PORTS += ["scan_en", "test_mode"]
 CORNERS = ["slow_1p08V_125C", "slow_1p08V_125C_aged", "typ_1p20V_25C", "fast_1p32V_m40C", "fast_1p32V_m40C_aged"]
 CLOCKS = ["pix_clk", "hclk"]
 REFERENCE_ARRIVALS = "clock_arrivals.txt"
+RELEASE = "2.0"
 
 
 class Unreadable(Exception):
@@ -138,11 +139,11 @@ def compare_pin(label, name, reference, built):
     differences = []
     for key in ("DIRECTION", "USE", "SHAPE"):
         if reference[key] != built[key]:
-            differences.append(f"{label} {name}: {key} {reference[key]} in 2.0, {built[key]} now")
+            differences.append(f"{label} {name}: {key} {reference[key]} in {RELEASE}, {built[key]} now")
     reference_layers = sorted({shape[0] for shape in reference["shapes"]})
     built_layers = sorted({shape[0] for shape in built["shapes"]})
     if reference_layers != built_layers:
-        differences.append(f"{label} {name}: LAYER {' '.join(reference_layers)} in 2.0, {' '.join(built_layers)} now")
+        differences.append(f"{label} {name}: LAYER {' '.join(reference_layers)} in {RELEASE}, {' '.join(built_layers)} now")
     reference_rects = sorted(reference["shapes"])
     built_rects = sorted(built["shapes"])
     same_geometry = sorted(shape[1:] for shape in reference_rects) == sorted(shape[1:] for shape in built_rects)
@@ -151,8 +152,8 @@ def compare_pin(label, name, reference, built):
         new = [shape for shape in built_rects if shape not in reference_rects]
         counts = ""
         if len(reference_rects) != len(built_rects):
-            counts = f" ({len(reference_rects)} rectangles in 2.0, {len(built_rects)} now)"
-        differences.append(f"{label} {name}: RECT {rects_text(gone)} in 2.0, {rects_text(new)} now{counts}")
+            counts = f" ({len(reference_rects)} rectangles in {RELEASE}, {len(built_rects)} now)"
+        differences.append(f"{label} {name}: RECT {rects_text(gone)} in {RELEASE}, {rects_text(new)} now{counts}")
     return differences
 
 
@@ -174,7 +175,7 @@ def compare_lef(reference_path, built_path, design):
         before = reference_outline.get(key)
         after = built_outline.get(key)
         if before != after:
-            differences.append(f"OUTLINE {key}: {outline_text(key, before)} in 2.0, {outline_text(key, after)} now")
+            differences.append(f"OUTLINE {key}: {outline_text(key, before)} in {RELEASE}, {outline_text(key, after)} now")
 
     # Pins
     for name in sorted(reference_pins):
@@ -182,12 +183,12 @@ def compare_lef(reference_path, built_path, design):
             differences += compare_pin("PIN", name, reference_pins[name], built_pins.get(name))
     for name in sorted(set(built_pins) - set(reference_pins)):
         if name not in SCAN_PORTS:
-            differences.append(f"PIN {name}: not in release 2.0")
+            differences.append(f"PIN {name}: not in release {RELEASE}")
 
     # Scan ports
     for name in SCAN_PORTS:
         if name not in reference_pins:
-            differences.append(f"SCAN PORT {name}: not in release 2.0's LEF {reference_path}")
+            differences.append(f"SCAN PORT {name}: not in release {RELEASE}'s LEF {reference_path}")
             continue
         differences += compare_pin("SCAN PORT", name, reference_pins[name], built_pins.get(name))
     return differences, len(reference_pins)
@@ -227,7 +228,7 @@ def compare_pins(reference_path, built_path):
         before = len(reference.get(edge, []))
         after = len(built.get(edge, []))
         if before != after:
-            differences.append(f"EDGE {edge}: {before} pins in 2.0, {after} now")
+            differences.append(f"EDGE {edge}: {before} pins in {RELEASE}, {after} now")
     return differences
 
 
@@ -275,7 +276,7 @@ def compare_arrivals(reference_path, built_dir, clocks, corners, tolerance):
                 continue
             rows.append((clock, corner, before, after, after - before))
             if abs(after - before) > tolerance:
-                differences.append(f"ARRIVAL {clock} {corner}: {after} ns now, {before} ns in 2.0, "
+                differences.append(f"ARRIVAL {clock} {corner}: {after} ns now, {before} ns in {RELEASE}, "
                                    f"{abs(after - before)} ns apart, more than {tolerance} ns")
     for clock, corner in sorted(set(built) - {(clock, corner) for clock in clocks for corner in corners}):
         differences.append(f"ARRIVAL {clock} {corner}: not a clock and corner of the check")
@@ -287,13 +288,16 @@ def main():
     parser.add_argument("--lef", required=True, help="built abstract")
     parser.add_argument("--pins", required=True, help="built pin order")
     parser.add_argument("--arrivals", required=True, help="folder of arrival files, *.txt")
-    parser.add_argument("--reference", default="views/release_2.0", help="folder of release 2.0's files")
+    parser.add_argument("--reference", required=True, help="folder of the earlier release's files")
+    parser.add_argument("--release", required=True, help="its name in the report, such as 2.0")
     parser.add_argument("--design", default="hdr_merge")
     parser.add_argument("--clocks", nargs="+", default=CLOCKS)
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--tolerance", default="0.050", help="ns")
     args = parser.parse_args()
 
+    global RELEASE
+    RELEASE = args.release
     reference = Path(args.reference)
     tolerance = Decimal(args.tolerance)
     unreadable = (OSError, UnicodeDecodeError, Unreadable)
@@ -320,13 +324,13 @@ def main():
         differences.append(f"UNREADABLE arrivals: {error}")
 
     # Table
-    print(f"{'clock':<8} {'corner':<21} {'2.0 (ns)':>9} {'now (ns)':>9} {'difference':>11}")
+    print(f"{'clock':<8} {'corner':<21} {RELEASE + ' (ns)':>9} {'now (ns)':>9} {'difference':>11}")
     for clock, corner, before, after, change in rows:
         before, after = ("-" if value is None else f"{value:.4f}" for value in (before, after))
         change = "-" if change is None else f"{change:+.4f}"
         print(f"{clock:<8} {corner:<21} {before:>9} {after:>9} {change:>11}")
     if pin_count is not None:
-        print(f"{pin_count} pins of release 2.0 compared, {len(SCAN_PORTS)} of them scan ports; "
+        print(f"{pin_count} pins of release {RELEASE} compared, {len(SCAN_PORTS)} of them scan ports; "
               f"arrival tolerance {tolerance} ns")
 
     for line in differences:
