@@ -77,10 +77,11 @@ unset ::env(SDC_PLACEMENT)
 # SRAM clocks
 # A read takes most of the period while the SRAM inputs have nanoseconds to spare, so each SRAM's
 # clock gates take their clock from higher up the tree, where the macro's clock arrives
-# sram_clock_lead ahead of the mean arrival at the registers that capture its read data. A new buffer
-# taps the gate's own branch at its load nearest the gate and drives the gate alone, so the branch
-# sees one small load. The tap is the latest net of the branch that gives the lead, and buffers left
-# without a load are removed.
+# sram_clock_lead ahead of the mean arrival at the registers that capture its read data. The gate
+# moves to the gate's own branch, at the load nearest its old place, and a new buffer behind it
+# drives the long wire to the macro. The branch sees one small load, and the buffer and its wire
+# stop whenever the macro is idle. The tap is the latest net of the branch that gives the lead, and
+# buffers left without a load are removed.
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
@@ -191,6 +192,7 @@ dict for {wrapper macro} [find_macros] {
     set gate_name [$gate getName]
     set clock_iterm [$gate findITerm CLK]
     set old_net [$clock_iterm getNet]
+    set macro_net [[$gate findITerm GCLK] getNet]
     set before [late_arrival $gate_name/GCLK]
     lassign [$gate getLocation] gate_x gate_y
 
@@ -206,15 +208,17 @@ dict for {wrapper macro} [find_macros] {
       lappend branch $net
     }
 
-    # A tap buffer at the branch net's load nearest the gate
+    # The gate and a tap buffer behind it, at the branch net's load nearest the gate
     incr tap_count
     set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$tap_count]
     set tap_net [odb::dbNet_create $block sram_clock_tap_net_$tap_count]
     $tap_net setSigType CLOCK
-    [$tap findITerm X] connect $tap_net
-    $clock_iterm disconnect
-    $clock_iterm connect $tap_net
-    set tap_input [$tap findITerm A]
+    set gate_output [$gate findITerm GCLK]
+    $gate_output disconnect
+    $gate_output connect $tap_net
+    [$tap findITerm A] connect $tap_net
+    [$tap findITerm X] connect $macro_net
+    set tap_input $clock_iterm
     set chosen ""
     set after ""
     foreach net $branch {
@@ -227,15 +231,17 @@ dict for {wrapper macro} [find_macros] {
           set nearest [$load getInst]
         }
       }
-      $tap setLocation {*}[$nearest getLocation]
-      $tap setPlacementStatus PLACED
+      foreach inst [list $gate $tap] {
+        $inst setLocation {*}[$nearest getLocation]
+        $inst setPlacementStatus PLACED
+      }
       if {[$tap_input getNet] ne "NULL"} {
         $tap_input disconnect
       }
       $tap_input connect $net
       estimate_parasitics -placement
       set chosen $net
-      set after [late_arrival $gate_name/GCLK]
+      set after [late_arrival [$tap getName]/X]
       if {$after <= $wanted} {
         break
       }
