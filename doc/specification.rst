@@ -305,7 +305,7 @@ A register-to-register stage at the aged slow corner has (8.00 - 0.26 uncertaint
 
 ``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. Release 2.1 runs ``pix_clk`` at 8.00 ns on release 2.0's netlist and placement, and both are made at release 2.0's target of 8.70 ns. At 8.00 ns synthesis grew the cell area by 3.3%, past the floorplan check's tolerance, and placement moved the units so that the tree builder put one more buffer level in front of the root gates, and the mean arrival at the registers came out at 2.424 ns against 2.080 ns at the aged slow corner (runs speed-1 and speed-2). The tree builder also weighs the data paths, so it too works against 8.70 ns and builds release 2.0's tree, and repair closes 8.00 ns from the tree on.
 
-SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and gives each gate a buffer of its own (``sram_clock_tap_N``) that taps the gate's branch higher up, at the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The tap sits at that net's load nearest the gate. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
+SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and moves each gate up its own branch, to the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The gate sits at that net's load nearest its old place, and a buffer of its own behind it (``sram_clock_tap_N``) drives the long wire to the macro, so the buffer and the wire stop whenever the macro is idle. The gate's enable runs the longer way to it, and the gate's delay is counted in the lead. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. The tree builder uses its largest buffer on many short nets high in the tree, so the flow then tries each such buffer one size smaller and keeps the smaller size where the clock's mean arrival at the registers moves by at most 2 ps, within 8 ps in all for ``pix_clk`` and 20 ps for ``hclk`` at the tree stage's estimate, which sign-off's extraction reads about three times larger. The ungated part of the tree runs in every idle cycle, and these buffers took a large share of the idle power. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
 
 Spare cells
 -----------

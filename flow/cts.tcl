@@ -159,6 +159,84 @@ proc distance {inst x y} {
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
+# Tree buffers sized down
+# The tree builder picks large buffers for many short nets high in the tree, where a smaller one gives
+# nearly the same arrival for half the power, and the ungated ones run in every idle cycle. Each rule
+# of clock_resize sizes that clock's buffers of one size down in turn. A buffer keeps the smaller
+# size where it moves its clock's mean arrival at the registers by no more than clock_resize_step at
+# either corner and the other clock's not at all beyond that, and where all of them together keep the
+# clock within the rule's total, since the top level is balanced to the mean arrivals.
+proc mean_arrivals {} {
+  set means {}
+  foreach clock $::clock_ports {
+    foreach corner $::timing_corners {
+      dict set means $clock $corner [mean_clock_arrival $clock $corner]
+    }
+  }
+  return $means
+}
+
+# The clock port at the top of a tree cell's branch
+proc tree_clock {inst} {
+  while {1} {
+    set net [input_net $inst]
+    if {$net eq ""} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+}
+
+set start_means [mean_arrivals]
+set last_means $start_means
+set tree_cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[is_tree_cell $inst] ? $inst : [continue]}}]]
+foreach {clock from to total} $clock_resize {
+  set smaller_master [[ord::get_db] findMaster $to]
+  set resized 0
+  foreach inst $tree_cells {
+    set master [$inst getMaster]
+    if {[$master getName] ne $from || [tree_clock $inst] ne $clock} {
+      continue
+    }
+    $inst swapMaster $smaller_master
+    estimate_parasitics -placement
+    set means [mean_arrivals]
+    set keep 1
+    dict for {other corners} $means {
+      dict for {corner mean} $corners {
+        set step [expr {abs($mean - [dict get $last_means $other $corner])}]
+        set moved [expr {abs($mean - [dict get $start_means $other $corner])}]
+        if {$step > $clock_resize_step || ($other eq $clock && $moved > $total)} {
+          set keep 0
+        }
+      }
+    }
+    if {$keep} {
+      set last_means $means
+      incr resized
+    } else {
+      $inst swapMaster $master
+      estimate_parasitics -placement
+    }
+  }
+  puts "Tree buffers of $clock sized from $from to $to: $resized"
+}
+dict for {clock corners} $last_means {
+  dict for {corner mean} $corners {
+    puts [format "Mean arrival of %s at %s: %.4f ns before sizing down, %.4f ns after" $clock $corner \
+      [dict get $start_means $clock $corner] $mean]
+  }
+}
+
 set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_clock_report [open [file join $report_dir sram_clocks.rpt] w]
 puts $sram_clock_report [format "%-28s %8s %8s %8s %8s  %s" gate capture wanted before after tap]

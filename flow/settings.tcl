@@ -155,6 +155,17 @@ set clock_trunk_buffer sg13g2_buf_4
 set sram_clock_lead 0.40
 set sram_clock_buffer sg13g2_buf_8
 
+# Tree buffers sized down after the tree is built: clock, size, smaller size, and the most that the
+# clock's mean arrival may move in all at the tree stage's estimate. Sign-off's extraction reads
+# nearly three times the tree stage's move for pix_clk (8 ps became 22 ps in run power-4), and
+# pix_clk already arrived 31 ps after release 2.0's mean, so it gets the least. hclk arrives as in 2.0.
+set clock_resize {
+  pix_clk sg13g2_buf_16 sg13g2_buf_8 0.008
+  hclk    sg13g2_buf_16 sg13g2_buf_8 0.020
+  hclk    sg13g2_buf_8  sg13g2_buf_4 0.020
+}
+set clock_resize_step 0.002
+
 set pin_access_rows 1
 set macro_clearance 1.0
 
