@@ -402,8 +402,10 @@ trunk_layers:
 # Whole sign-off of a clean build, with the project's own scripts on the final netlist and layout
 # The views come first, because sign-off holds the committed ones against them. Their target also
 # runs the power step on the final netlist, so it is not repeated here.
+# SIGNOFF_ARGS=--record renews the record of figures on a build whose figures moved on purpose.
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(RELEASE)/$(DESIGN).v
 	$(MAKE) --no-print-directory four_state NETLIST=$(RELEASE)/$(DESIGN).v
 	$(MAKE) --no-print-directory trunk_layers DEF=$(RELEASE)/$(DESIGN).def
