@@ -362,3 +362,43 @@ The review of the 125 MHz grade read the requirements, release 2.0's documents, 
      - minor
      - Speed-1 timed 2.0's own layout at 8.00 ns and replaced those figures, and the specification states the budget change per interface.
      - speed-1
+
+Power recovery 2.2
+------------------
+
+The review of the power recovery read the requirements, release 2.1's documents, Makefile, power and drop-in scripts, tree stage and sign-off configuration, the locked limits and the planned job. It ran nothing but sign-off's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A new netlist or a placement at 8.00 ns moves the tree (speed-2's build a1 moved the mean ``pix_clk`` arrival to 2.424 ns), and the drop-in check ran only at the end of ``make signoff``. It held the arrivals to 2.0's alone, so a 2.2 at 2.035 ns would pass while being 76 ps from 2.1's 2.111 ns, to which a top level may since have been balanced.
+     - serious
+     - Placement and the tree builder stay at 8.70 ns and the netlist is 2.1's. The tree stage and global route now report each clock's mean arrival at both corners, every attempt's record gives them, and the drop-in check holds sign-off's arrivals to 2.0's and to 2.1's (run release-5) within 50 ps, seen to fail on an arrival 66 ps from 2.1's and 35 ps from 2.0's.
+     - power-1 to power-4, the drop-in check of the release run
+   * - R22
+     - Sign-off's power and IR drop averaged the whole workload run (15.03 mW, 0.101%). A full-load window doubles ``power_mw`` past the record's 2%, so ``make signoff`` fails until the record is renewed, and the chip's share of the 3% drop limit in the integration notes rested on the average.
+     - serious
+     - The window and the record renewed on 2.1's build landed in one commit. At full load the drop is 0.080% (0.963 mV), lower than the whole run's, because the whole run's worst point sits by the ratio solver, which runs after the frame. The integration notes give the full-load drop and the chip's share from it, and say that the 2.9% of 2.0 and 2.1 rested on the average.
+     - power-1, the record check of the release run
+   * - R23
+     - Targets on standard cells alone miss the chip's thermal budget: the SRAMs rose from 8.5 to 9.2 mW with the clock, so 18.42 mW of cells still leaves about 27.6 mW in all.
+     - serious
+     - The full-load target is 26.9 mW in all and the idle target 2.27 mW of cells with the SRAMs' idle power not above 2.1's, and every figure is given for cells and SRAMs apart.
+     - ``make power`` of the release run
+   * - R24
+     - A clock gate in front of an SRAM tap adds about 0.18 ns at the slow corner to the SRAM's clock, which takes the lead that holds ``u_wb_0``'s read (+0.124 ns) and write hold (+0.062 ns), and hold repair then adds power.
+     - serious
+     - The added gate, placed before the lead search, made the search climb to the top of the tree and moved the mean arrival by 56 ps, so that form was dropped. The SRAM's own gate moves up to the tap point instead and the tap buffer goes behind it: the same two cells in the other order, the same delays, and the lead search counts them.
+     - power-3, ``u_wb_0``'s slack in the release run
+   * - R25
+     - 2.1 scores 26 of 30 mutants, sign-off's own bar, because mutant 15's analysis runs out of time. New enables lengthen the analyses and add mutants that change only power, which the locked bench cannot catch, so an RTL change landing at 26 leaves the release one time-out from failing.
+     - serious
+     - An RTL change needs 27 of 30 and 16 of 20. The analysis times of every survivor at 8.00 and 8.70 ns showed mutant 15 cut off in every run whatever the period or load, so the score stays at 26 and release 2.2 changes no RTL.
+     - mutants-1, the mutant check of the release run
