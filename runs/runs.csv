@@ -28,3 +28,12 @@ signoff-3,2026-12-21,ead87e1,whole sign-off of release 2.1's layout at 8.00 ns (
 grade-115,2026-12-21,ead87e1,release 2.1's final layout timed at 8.70 ns by sign-off's timing group (every slack item passed; period check fails against the 8.00 ns limit) and all bench runs on the final netlist at 8.70 ns,1,55289,67848,56.31,2694.24x1349.46,0.824,0.000,0.062,0,not run,sign-off timing group: 5 corners x 2 modes; pix_clk 8.70 ns
 release-5,2026-12-21,bbc78cb,make signoff from a clean checkout (SIGNOFF PASS) and signoff --release (SIGNOFF PASS); a second clean clone gave the same DEF and GDS,1,55289,67848,56.31,2694.24x1349.46,0.124,0.000,0.062,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
 fix-3,2026-12-21,bbc78cb with the release-5 record,fix stage on release 2.1's base: empty difference (empty patch; DEF and GDS equal the base) and test difference (8 gates and 1 flop on 14 spares; 9 masks); a changed next state refused,1,55289,67848,56.31,2694.24x1349.46,0.165,0.000,0.116,0,0 router markers,flow's two aged corners on the test fix; not signed off
+power-1,2026-12-22,e109310 (release 2.1's layout rebuilt with arrival reports as build p1),power breakdown of release 2.1 (make power_breakdown); sign-off power and IR on the full-load window with --record; DEF and GDS equal to release 2.1's,1,55289,67848,56.31,2694.24x1349.46,0.124,0.000,0.062,0,not run,sign-off figures of signoff-3; power at typ_1p20V_25C
+mutants-1,2026-12-22,e109310 in a clean clone,sign-off mutant check alone four times: 8.00 ns (two output folders) and 8.70 ns (design description; limits too); 26 of 30 and 16 of 20 in each,1,,,,,,,,,,not a timing run
+power-2,2026-12-22,e109310 with power recovery in the repair stage (build p2),final (routed; decks not run); make power,1,55289,,53.00,2694.24x1349.46,0.178,0.000,0.145,0,not run,flow's estimate at global route; slow_1p08V_125C_aged and fast_1p32V_m40C_aged
+power-3 p5,2026-12-22,a477c06,final (routed; decks not run); make power; sign-off timing group,1,55289,,53.00,2694.24x1349.46,0.155,0.000,0.070,0,not run,sign-off timing group: 5 corners x 2 modes
+power-4 t1,2026-12-22,a477c06 with sink clusters on sg13g2_buf_4,final (routed; decks not run); make power,1,55289,,53.00,2694.24x1349.46,0.113,0.000,0.149,0,not run,flow's estimate at global route
+power-4 p6,2026-12-22,a477c06 with tree buffers sized down (one rule),global route (2 tracks over; not routed),1,55289,,53.00,2694.24x1349.46,0.163,0.000,0.147,2,not run,flow's estimate at global route
+power-4 p7,2026-12-22,p6 with the AHB input buffers at their pins,final (routed; decks not run); make power; sign-off timing group,1,55289,,53.00,2694.24x1349.46,-0.084,-0.084,,0,not run,sign-off timing group (one lane path fails)
+power-4 p8,2026-12-22,51cb864,final (routed; decks not run); make power; sign-off timing group,1,55289,,53.00,2694.24x1349.46,0.163,0.000,0.080,0,not run,sign-off timing group: 5 corners x 2 modes
+power-4 p9,2026-12-22,51cb864 with 4 ps for pix_clk,global route (3 tracks over; not routed),1,55289,,53.00,2694.24x1349.46,0.162,0.000,0.147,3,not run,flow's estimate at global route
