@@ -53,7 +53,7 @@ The tree stage now tries each buffer of a rule's clock and size, in name order, 
      - 2.0104 / 2.0177 / -
      - global route overflowed by 2 tracks, so the route stage refused it
    * - p7
-     - as p6, and the lone repair buffers of ten AHB inputs moved beside their pins (see below)
+     - as p6, and the lone repair buffers of ten AHB inputs moved beside their pins (see AHB inputs)
      - 19
      - 2.0104 / 2.0205 / -
      - no overflow; idle 2.305 mW, full load 19.859 mW of cells; sign-off setup -0.084 ns on one lane path (``g_lane[3]`` ``hg_5[1]`` to ``fallback_6``), which detailed routing took from over +0.2 ns at global route to +0.02 ns in the flow's own final timing
@@ -147,6 +147,6 @@ The idle target of 2.27 mW is missed by 23 uW and the full-load target of 26.9 m
 AHB inputs
 ----------
 
-Ten inputs had no port buffer in 2.1: ``hresetn`` and ``hwdata`` bits 1, 2, 4, 5, 8, 9, 11, 13 and 14. Timing-driven global placement had already put a lone repair buffer on each, and the port-buffer step skips a port that drives a buffer, so their first gate sat 560 to 790 um inside the block on a pin net of 51 to 125 fF. A timing view models the net as a bare pin driven by an ideal edge, and read up to 17.1 ps optimistic on their hold against the block (``hwdata[2]`` at ``slow_1p08V_125C``: 18.0 ps of wire delay and 10.4 ps on the first gate's slower input slew, less 10.8 ps from the parent's driver seeing only the pin's capacitance). The tables, the clock latency and the hold checks of the views agree with the block within 2 ps; the views' generation is not the cause. The tree stage now moves each such lone buffer beside its pin, as a port buffer, so these ports see about 1 fF like the other AHB inputs. The views comparison of the release run gives the result.
+Ten inputs had no port buffer in 2.1: ``hresetn`` and ``hwdata`` bits 1, 2, 4, 5, 8, 9, 11, 13 and 14. Timing-driven global placement had already put a lone repair buffer on each, and the port-buffer step skips a port that drives a buffer, so their first gate sat 560 to 790 um inside the block on a pin net of 51 to 125 fF. A timing view models the net as a bare pin driven by an ideal edge, and read up to 17.1 ps optimistic on their hold against the block (``hwdata[2]`` at ``slow_1p08V_125C``: 18.0 ps of wire delay and 10.4 ps on the first gate's slower input slew, less 10.8 ps from the parent's driver seeing only the pin's capacitance). The tables, the clock latency and the hold checks of the views agree with the block within 2 ps, so the views' generation is not the cause. Build p7 moved each such lone buffer beside its pin in the tree stage, and the ten buffers moved as intended. That step is not in the release: when the tree stage's changes were split into commits, the version committed with the resizing (build p8 and the release) was taken from a copy made before the step was added, and the release's views comparison showed it, since ``hwdata[2]`` still read optimistic there. Its timing at sign-off was seen only in p7, where another path failed, so it stays for a later release with a run of its own. The release's views (run release-6, ``make views_compare`` at all five corners) give the AHB inputs' hold up to 13.2 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C``; 12.7 to 13.0 ps at the other corners) against 17.1 ps in 2.1, since the routing of those pin nets changed, and every other port group at most 1.2 ps. The 18 ps that the integration notes ask the top level to add covers it.
 
 Not run: sign-off on p6 and p7 beyond the timing group, and the tree builder's options beyond t1 to t3.
