@@ -43,41 +43,41 @@ Clocks
    :header-rows: 1
 
    * - corner
-     - ``pix_clk`` mean arrival (2.0)
+     - ``pix_clk`` mean arrival (2.1, 2.0)
      - ``pix_clk`` port skew
-     - ``hclk`` mean arrival (2.0)
+     - ``hclk`` mean arrival (2.1, 2.0)
      - ``hclk`` port skew
    * - ``slow_1p08V_125C``
-     - 2.054 ns (2.023)
-     - 0.098 ns
-     - 1.188 ns (1.188)
-     - 0.148 ns
+     - 2.071 ns (2.053, 2.023)
+     - 0.134 ns
+     - 1.187 ns (1.188, 1.188)
+     - 0.123 ns
    * - ``slow_1p08V_125C_aged``
-     - 2.111 ns (2.080)
-     - 0.101 ns
-     - 1.223 ns (1.223)
-     - 0.153 ns
+     - 2.129 ns (2.111, 2.080)
+     - 0.138 ns
+     - 1.221 ns (1.223, 1.223)
+     - 0.127 ns
    * - ``typ_1p20V_25C``
-     - 1.324 ns (1.300)
-     - 0.062 ns
-     - 0.761 ns (0.761)
+     - 1.335 ns (1.323, 1.300)
      - 0.098 ns
+     - 0.759 ns (0.761, 0.761)
+     - 0.086 ns
    * - ``fast_1p32V_m40C``
-     - 0.897 ns (0.877)
-     - 0.060 ns
-     - 0.519 ns (0.519)
-     - 0.067 ns
+     - 0.904 ns (0.896, 0.877)
+     - 0.083 ns
+     - 0.517 ns (0.519, 0.519)
+     - 0.061 ns
    * - ``fast_1p32V_m40C_aged``
-     - 0.919 ns (0.899)
-     - 0.059 ns
-     - 0.533 ns (0.533)
-     - 0.068 ns
+     - 0.927 ns (0.919, 0.899)
+     - 0.083 ns
+     - 0.531 ns (0.533, 0.533)
+     - 0.062 ns
 
-The figures come from the layout of release 2.1 (run signoff-3), with release 2.0's in brackets. Release 2.1 is a drop-in for 2.0: the pins, outline, scan ports and macro arrangement are 2.0's, and ``make dropin_check`` holds them and each clock's mean arrival at every corner to 2.0's, within 50 ps for the arrivals. ``pix_clk`` arrives 19 to 31 ps later than in 2.0 and ``hclk`` within 1 ps, so a top level balanced to release 2.0 needs no change for them. The netlist, the placement and the tree over the registers are 2.0's. What changed is the SRAM clocks: each SRAM's clock gates take their clock from a tap buffer (``sram_clock_tap_N``) higher up the tree, so that the macros are clocked 0.33 to 0.73 ns ahead of the mean arrival at the registers that capture their read data (the specification's clocking section). The SRAMs are inside the block and their clock does not reach a port. Over all registers sign-off's clock check gives a largest skew of 0.238 ns (0.212 ns in 2.0) and a largest slew at a register clock pin of 136 ps (at ``typ_1p20V_25C``).
+The figures come from the layout of release 2.2 (run release-6), with releases 2.1's and 2.0's in brackets (``hclk`` arrived alike in both). Release 2.2 is a drop-in for 2.1 and 2.0: the pins, outline, scan ports and macro arrangement are theirs, and ``make dropin_check`` holds them and each clock's mean arrival at every corner to both releases, within 50 ps for the arrivals. ``pix_clk`` arrives 8 to 18 ps later than in 2.1 and 27 to 48 ps later than in 2.0, and ``hclk`` up to 2 ps earlier than in both, so a top level balanced to either release needs no change for them. At ``slow_1p08V_125C`` and ``slow_1p08V_125C_aged``, ``pix_clk`` is 47 and 48 ps after 2.0's mean in the drop-in check's own figures, which leaves the tree no room for a later change against a top level still balanced to 2.0. The netlist and the placement are 2.1's and 2.0's. What changed is the clock tree's cells: each SRAM's clock gate sits at its tap point with the tap buffer (``sram_clock_tap_N``) behind it, so the macros are still clocked 0.33 to 0.73 ns ahead of the registers that capture their read data, and 29 tree buffers are one size smaller than the tree builder made them (the specification's clocking section). The SRAMs are inside the block and their clock does not reach a port. Over all registers sign-off's clock check gives a largest skew of 0.314 ns (0.238 ns in 2.1, 0.212 ns in 2.0) and a largest slew at a register clock pin of 141 ps (136 ps in 2.1, at ``typ_1p20V_25C``).
 
 Release 2.0 had a tree 0.47 ns earlier at the slow corners than release 1.2 (2.553 ns at ``slow_1p08V_125C_aged``). The depth follows the placement, and in 1.x's outline the same netlist and flow give a tree about 0.27 ns later (run trace-1). A top level balanced to release 1.x must be balanced again.
 
-Besides the clock arrivals, the top level sees these changes from release 2.0. The timing views and the views' SDC are written at 8.00 ns. The LEF keeps every pin's shape and layer, but the antenna figures of some pins differ, since the routing inside changed. The power at full load rises with the clock, to 20.1 mW of standard cells and 29.3 mW in all at the typical corner (``make power``, 18.4 and 26.9 mW in 2.0 at 8.70 ns). Port budgets at ``rd_*`` and ``px_*`` are the same absolute delays, so the block's own share shrinks as the port timing table says.
+Besides the clock arrivals, the top level sees these changes from release 2.1. Sign-off's power and static IR drop are now those of the full-load window, and the chip's share of the IR-drop limit follows from that (see Power grid and IR drop). The power falls slightly, to 19.8 mW of standard cells and 29.1 mW in all at full load and 2.29 mW in idle at the typical corner (``make power``; 20.1, 29.3 and 2.60 mW in 2.1). The LEF keeps every pin's shape and layer, but the antenna figures of some pins differ, since the routing inside changed. Against release 2.0, release 2.1 had brought the timing views and the views' SDC at 8.00 ns, and the shorter budgets at ``rd_*`` and ``px_*`` that the port timing table gives.
 
 Resets
 ------
@@ -115,7 +115,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Release 2.1 has 2.0's placement, and its chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Releases 2.1 and 2.2 have 2.0's placement, and their chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +175,17 @@ The block holds 69 banks of spare cells for metal-only fixes, 1,932 cells in all
 
 Release 2.0 uses no spare. The late-gain flag that release 1.2 made on 37 spares of release 1.1 is part of 2.0's logic, placed, scanned and clocked by the tree like every other register, and every bank holds its full stock.
 
-A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks. ``make fix`` rebuilds the release (2.1 from release 2.1 on) from the tree and holds its DEF and GDS to the SHA-256 in the release record before it patches anything. The change stands in ``eco/rtl.patch`` and is applied to a copy of ``rtl/``, which the release's script synthesizes. ``scripts/eco_patch.py`` takes the fan-in cones of the new registers and of the outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. A change to the next state of an existing register cannot be made this way, and the patch step stops on it. ``make masks`` then lists the masks that the fix changes.
+A fix is asked for as a change to the RTL, with the failing test, report or review finding that shows the need, and with the signals and registers it touches. It is made on the database of the release that went to masks. ``make fix`` rebuilds the release (2.2 from release 2.2 on) from the tree and holds its DEF and GDS to the SHA-256 in the release record before it patches anything. The change stands in ``eco/rtl.patch`` and is applied to a copy of ``rtl/``, which the release's script synthesizes. ``scripts/eco_patch.py`` takes the fan-in cones of the new registers and of the outputs that changed, cuts them where they meet nets of the released netlist and maps them onto the spare masters, and ``flow/eco.tcl`` gives each cell the nearest free spare, clocks new flops from spare clock gates and routes the changed nets again. A change to the next state of an existing register cannot be made this way, and the patch step stops on it. ``make masks`` then lists the masks that the fix changes.
 
 Masks to make
 ~~~~~~~~~~~~~
 
-Release 2.0 is a base-layer revision with a new outline, so every mask is new. Release 2.1 has 2.0's placement but its own clock taps and routing, so its base layers differ from 2.0's too and it is a mask set of its own. A metal-only order on 2.1 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
+Release 2.0 is a base-layer revision with a new outline, so every mask is new. Release 2.1 has 2.0's placement but its own clock taps and routing, so its base layers differ from 2.0's too and it is a mask set of its own. Release 2.2 moves the SRAM clock gates and resizes tree buffers, so its base layers differ from 2.1's and it is a mask set of its own as well. A metal-only order on 2.2 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
 
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are TopMetal2 straps, 17 for ``VDD`` and 18 for ``VSS`` on release 2.0's shorter core (18 and 18 before), and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads a static drop of 0.101% (1.21 mV at 1.20 V) from those pins to the worst cell at the workload's 15.0 mW at 8.00 ns, with ideal supplies at the pins (run signoff-3; release 2.0 read 0.093% at 13.7 mW). The drops of the block and the chip add, so the chip's grid may drop up to 2.9% (34.8 mV) of the 3% per rail at the block's pins.
+The block's supply pins are TopMetal2 straps, 17 for ``VDD`` and 18 for ``VSS`` on release 2.0's shorter core (18 and 18 before), and the grid inside runs TopMetal2 and TopMetal1 straps down to the Metal1 rails, with Metal5 straps over each SRAM's Metal4 supply pins. Sign-off reads the static drop from those pins to the worst cell at full load, over the workload's full-load window (from the first frame's start to the end of its last beat), with ideal supplies at the pins: 0.078% (0.937 mV at 1.20 V) on ``VDD`` and 0.063% (0.759 mV) on ``VSS`` at 29.1 mW in all (run release-6; release 2.1 read 0.080% and 0.963 mV on the same window, run power-1). Releases 2.0 and 2.1 gave the chip's grid 2.9% (34.8 mV) of the 3% per rail at the block's pins, from a drop of 0.101% (1.21 mV, 2.1) that sign-off had averaged over the whole workload run. That average was higher than the full-load figure, not lower, because its worst point lies by the ratio solver, which runs after the frame and so outside the full-load window. A frame may start while the solver still runs, which no bench run measures, so the chip's share stays at 2.9% (34.8 mV) for release 2.2, although the full-load figure alone would allow 2.92% (35.06 mV). The drops of the block and the chip add.
 
 Metal fill and density
 ----------------------
@@ -293,7 +293,7 @@ The views leave out the input driving cell, since the top level's own drivers co
 
 The model writer drops a derate on delay arcs but keeps it on setup and hold checks. The check arcs of every view therefore already hold the block's 5% OCV, and those of the aged views the aging as well. The clock-to-output arcs hold neither OCV nor, in the fresh views, the aging. The aged views take the aging from aged copies of the kit's libraries, whose delay tables the kit step multiplies by 1.06, so the top level times its aged corners on the aged views under its own OCV (late 1.05, early 0.95) and does not apply the 1.113 aged derate to them again. Timing the aged corners on the fresh views under 1.113 instead was optimistic at the block's ports, by up to 54 ps on setup and 139 ps on hold at the readout inputs at ``slow_1p08V_125C_aged`` (run views-2). Port budgets in the views count from the mean clock arrival at the registers, as above.
 
-``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Release 2.0's views were compared at the two aged corners (run signoff-2): the AHB inputs' hold is up to 14.0 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C_aged``, 13.7 ps on ``hwdata[8]`` at ``fast_1p32V_m40C_aged``), and every other group at most 1.3 ps. Release 2.1's views, at 8.00 ns, were compared at all five corners again (run signoff-3): the AHB inputs' hold is up to 17.1 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C``), and every other group at most 1.2 ps (``scan_out[5]`` hold at the same corner). Setup of an output is its late clock to output, and hold its early one.
+``make views_compare`` times a parent that holds one view and nothing else, with ``sg13g2_buf_4`` on every input, 20 fF on every output and the OCV, and sets each port's setup and hold against the block's own timing at the same corner. The table gives the most slack that a view gives the parent beyond the block in each port group, over all five corners, for the views of release 1.1 (run release-2) and of release 1.0 (run views-2). The views of release 1.2 gave the figures of release 1.1 to within 0.1 ps (run fix-1). Release 2.0's views were compared at the two aged corners (run signoff-2): the AHB inputs' hold is up to 14.0 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C_aged``, 13.7 ps on ``hwdata[8]`` at ``fast_1p32V_m40C_aged``), and every other group at most 1.3 ps. Release 2.1's views, at 8.00 ns, were compared at all five corners again (run signoff-3): the AHB inputs' hold is up to 17.1 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C``), and every other group at most 1.2 ps (``scan_out[5]`` hold at the same corner). Release 2.2's views give 13.2 ps on the AHB inputs' hold (``hwdata[2]`` at ``slow_1p08V_125C``, 12.7 to 13.0 ps at the other corners) and at most 1.2 ps elsewhere (run release-6). Setup of an output is its late clock to output, and hold its early one.
 
 .. list-table::
    :header-rows: 1
@@ -329,4 +329,4 @@ The model writer drops a derate on delay arcs but keeps it on setup and hold che
      - 0.5 ps
      - 0.7 ps
 
-The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on ``hwdata`` inputs whose first gate sits far from the pin, twelve of them on nets of 51 to 113 fF. The view times such a net as if the pin received an ideal edge of the pin's slew, which reaches the first gate slower and later than the real driver's edge does on the extracted net, while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on that net. On ``hwdata[17]`` of release 1.0 the data thus reaches its register about 18 ps later in the parent than in the block, on release 1.1 the worst is 12.1 ps, on release 2.0 14.0 ps at the aged corners and on release 2.1 17.1 ps at ``slow_1p08V_125C``, so the 18 ps margin covers all four, release 2.1 by 0.9 ps. The same ports read up to 21 ps slower on setup, which needs no margin. The tables themselves are not the cause: driven by ideal edges at the pins, the block and the ``slow_1p08V_125C_aged`` view agree on hold to within 0.4 ps at transitions from 0.02 to 0.25 ns. Elsewhere no view is more than 0.7 ps optimistic, and no other margin is needed.
+The top level must add 18 ps to the hold requirement of the AHB inputs at every corner. The views are optimistic there on the inputs that have no buffer at their pin: in releases 2.1 and 2.2, ``hresetn`` and ``hwdata`` bits 1, 2, 4, 5, 8, 9, 11, 13 and 14, whose first gate is a buffer that timing-driven placement put 560 to 790 um inside the block, on pin nets of 51 to 125 fF (the port-buffer step skips a port that already drives a buffer). The view models such a net as a bare pin with an ideal edge, which reaches the first gate later and slower than the real driver's edge does on the extracted net (on ``hwdata[2]`` of 2.1, 18.0 ps of wire delay and 10.4 ps on the first gate's input slew), while the parent's driver, which sees the net only as the pin's capacitance, is faster than sign-off's driver on it (10.8 ps back). The tables themselves, the clock latency and the hold checks agree with the block within 2 ps. The worst case was 17.6 ps on release 1.0, 12.1 ps on 1.1, 14.0 ps on 2.0 at the aged corners, 17.1 ps on 2.1 and 13.2 ps on 2.2, so the 18 ps margin covers all of them, release 2.2 by 4.8 ps. A buffer beside each of these pins would take the optimism away, and is left to a later release with a sign-off run of its own. The same ports read up to 21 ps slower on setup, which needs no margin. Elsewhere no view is more than 1.2 ps optimistic, and no other margin is needed.
