@@ -9,7 +9,7 @@ FIX := $(BUILD)/$(FIX_STAGE)
 
 # The base must be the release exactly, as its release record gives it. A test of the stage on
 # another build names a record of its own hashes, kept outside the repository.
-BASE_RECORD ?= runs/2026-12-21-release-5.rst
+BASE_RECORD ?= runs/2026-12-22-release-6.rst
 BASE_CHECK := $(BUILD)/base_check/passed
 
 # The stamp names the record too, so that a check passed on one record is never taken for another
