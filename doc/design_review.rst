@@ -400,5 +400,5 @@ The review of the power recovery read the requirements, release 2.1's documents,
    * - R25
      - 2.1 scores 26 of 30 mutants, sign-off's own bar, because mutant 15's analysis runs out of time. New enables lengthen the analyses and add mutants that change only power, which the locked bench cannot catch, so an RTL change landing at 26 leaves the release one time-out from failing.
      - serious
-     - An RTL change needs 27 of 30 and 16 of 20. The analysis times of every survivor at 8.00 and 8.70 ns showed mutant 15 cut off whatever the period or load, so the score stood at 26 and release 2.2 changes no RTL. Its release run then proved mutant 15 (27 of 30): the verdict follows the run's surroundings, not the design.
+     - An RTL change needs 27 of 30 and 16 of 20. The analysis times of every survivor at 8.00 and 8.70 ns showed mutant 15 cut off whatever the period or load, so the score stood at 26 and release 2.2 changes no RTL. Release-6's ``make signoff`` then proved mutant 15 (27 of 30) and its ``--release`` run on the same build did not (26 of 30): the verdict follows the run's surroundings, not the design.
      - mutants-1, the mutant check of the release run

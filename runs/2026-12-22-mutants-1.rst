@@ -93,6 +93,6 @@ Mutant 30, drawn in 2.0 in place of mutant 15, was told apart from the design in
 
 Neither the period nor the load moves mutant 15. At 8.70 ns, with the limits as 2.0 had them, the analysis of mutant 15 took the same course as at 8.00 ns, with the same first progress line (frame 2, after 2.6 to 3.3 s), where 2.0's run printed its first line at frame 36 after 2.42 s and proved the property at frame 42. Every 2.1 run reached only frame 12 to 14 before the limit. Load changes only how far ABC's own clock has run when the CPU limit stops it (3.3 s in run 870b, made beside three layout runs, up to 9.5 s), not the verdict. The analysis reads the same design in every run: the RTL that sign-off writes out for it (``rtl.json``) is equal in 2.0's run and ours except for the folder of one file of empty boxes, and 800b, in 2.0's own folder, still did not prove it. What made 2.0's analysis take the shorter course is not in the kept files, since sign-off deletes each analysis's model after the run. So the score stood at 26 of 30 in these runs, and the bar of 27 for an RTL change was not met when the levers were chosen.
 
-Later, in release 2.2's clean run (run release-6, output folder ``/var/cache/rel22_build/signoff/hdr_merge``), the analysis of mutant 15 took 2.0's course again, from the same first progress line at frame 36, and proved the property in 9.62 s, so that run scored 27 of 30 on the same RTL. Of the runs read here, the two that proved it are 2.0's release run and 2.2's release run, each in a clean clone with its own build folder, and the six that did not are every other one, 2.1's release run in a clean clone among them. The verdict therefore follows the run's surroundings, which reach the analysis's input only through names such as the folders in its source attributes, and not the period, the load or the design. It cannot be counted on in either direction, so an RTL change would still need 27 of 30 with a margin that a time-out does not take away.
+Later, in release 2.2's clean run (run release-6, output folder ``/var/cache/rel22_build/signoff/hdr_merge``), the analysis of mutant 15 took 2.0's course again, from the same first progress line at frame 36, and proved the property in 9.62 s, so that run scored 27 of 30 on the same RTL. The ``--release`` run on the same build an hour later, in its own output folder (``/var/cache/rel22_release``), was cut off again and scored 26 of 30. Of the runs read here, the two that proved it are 2.0's release run and 2.2's release build run, each in a clean clone with its own build folder, and the six that did not are every other one, 2.1's release run in a clean clone among them. The verdict therefore follows the run's surroundings, which reach the analysis's input only through names such as the folders in its source attributes, and not the period, the load or the design. It cannot be counted on in either direction, so an RTL change would still need 27 of 30 with a margin that a time-out does not take away.
 
 Not run: the analysis outside sign-off, or with a longer limit, since the draw and the tool are not changed.

@@ -1,62 +1,72 @@
 # Darkhan-HDR: HDR merge engine
 
-`hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 125 MHz pixel clock (release 2.1; the same layout serves the 115 MHz product). Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
+`hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 125 MHz pixel clock (release 2.2; the same layout serves the 115 MHz product). Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, release 2.1](runs/hdr_merge_routed.png)
+![Routed layout, release 2.2](runs/hdr_merge_routed.png)
 
-The picture is the routed layout of release 2.1 (run signoff-3), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 69 banks of spare cells in blue.
+The picture is the routed layout of release 2.2 (run release-6), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 69 banks of spare cells in blue.
 
 ## Targets and results
 
-Figures come from run signoff-3, the whole sign-off of release 2.1's layout at the 125 MHz pixel clock, which gave SIGNOFF PASS on the build of commit ead87e1 (the flow's inputs are the same up to the release commit). They are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-21-signoff-3.rst](runs/2026-12-21-signoff-3.rst) gives setup and hold for each mode and corner against release 2.0, and where each figure that moved went.
+Figures come from run release-6, the whole sign-off of release 2.2's layout at the 125 MHz pixel clock from a clean clone, which gave SIGNOFF PASS on the build of commit 84ab236 (whose tree is that of 68ce07e; the commits after it change no input of the build). They are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-22-release-6.rst](runs/2026-12-22-release-6.rst) gives each figure against release 2.1 and where each figure that moved went. Power targets are at the typical corner on the routed netlist with extracted parasitics (`make power`), standard cells and SRAMs apart.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113 | worst slack +0.124 ns (func, `slow_1p08V_125C_aged`), TNS 0 | signoff-3 |
-| the same layout at 8.70 ns (115 MHz) | 8.70 ns, as above | worst slack +0.824 ns (func, `slow_1p08V_125C_aged`), hold as at 8.00 ns, all twelve bench runs pass on the final netlist | grade-115 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | worst slack +0.062 ns (func, `fast_1p32V_m40C_aged`), TNS 0 | signoff-3 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 136 ps | signoff-3 |
-| clock insertion delay and skew | drop-in for release 2.0: mean arrival within 50 ps of 2.0's at every corner | `pix_clk` 2.111 ns (2.0: 2.080), `hclk` 1.223 ns (1.223), skew 0.238 ns (`slow_1p08V_125C_aged`); pins, outline and scan ports as 2.0's | signoff-3, `make dropin_check` |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | signoff-3 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | signoff-3 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | signoff-3 bench |
-| static IR drop | 3% per rail | 0.101% (1.21 mV) | signoff-3 |
-| idle standard-cell power | at most 15% of full load | 12.9% (2.60 against 20.09 mW, typical, at 8.00 ns) | signoff-3, `make power` |
-| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL and 822 from synthesis on 4,700 of 6,247 register bits | signoff-3 |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 554 trunk nets, 0 um below Metal4 outside pin access | signoff-3, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (862 rules, extra rules included), LVS clean | signoff-3 |
-| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,289 synthesized, 67,848 placed and routed (1,932 of them spares) | signoff-3 |
-| spare cells | a bank within 150 um of every register | 69 banks of 28 cells, 26,165 um2, worst register 140.9 um from a bank | signoff-3, `make spare_map` |
-| starting utilization | 53% | 53.00% (within one row and one site, 0.16 point) | signoff-3 |
-| outline | 2:1, fixed at RTL freeze; release 2.0's die | 2694.24 x 1349.46 um (3,635,769 um2), goal on die area passed | signoff-3 |
+| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113 | worst slack +0.163 ns (func, `slow_1p08V_125C_aged`), TNS 0 | release-6 |
+| the same layout at 8.70 ns (115 MHz) | 8.70 ns, as above | worst slack +0.863 ns (func, `slow_1p08V_125C_aged`), hold as at 8.00 ns, all twelve bench runs pass on the final netlist | grade-115-2 |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty; for 2.2 at most 10 ps below 2.1's | worst slack +0.080 ns (func, `fast_1p32V_m40C_aged`; 2.1: +0.062), shift +0.081 ns (2.1: +0.066), TNS 0 | release-6 |
+| full-load power, in all | at most 26.9 mW (release 2.0's at 8.70 ns) | **29.10 mW: 19.84 mW of standard cells and 9.25 mW of SRAMs** (2.1: 29.34, 20.09 and 9.25); not met | release-6, `make power` |
+| idle standard-cell power | at most 2.27 mW (release 2.0's), and at most 15% of full load | **2.29 mW** (2.1: 2.60), not met; 11.6% of full load; SRAM idle 0.002 mW as in 2.1 | release-6, `make power` |
+| power at 8.70 ns on the same layout | none of its own | 26.78 mW in all at full load (18.27 cells, 8.51 SRAMs), 2.13 mW of cells in idle | grade-115-2 |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 141 ps | release-6 |
+| clock insertion delay and skew | drop-in for releases 2.0 and 2.1: mean arrival within 50 ps of each at every corner | `pix_clk` 2.128 ns (2.1: 2.111, 2.0: 2.080), `hclk` 1.221 ns (1.223), skew 0.314 ns (`slow_1p08V_125C_aged`); pins, outline and scan ports as 2.0's | release-6, `make dropin_check` |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | release-6 bench |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | release-6 bench |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | release-6 bench |
+| static IR drop at full load | 3% per rail | 0.078% (0.937 mV, `VDD`) over the full-load window; the whole run's 0.101% of release 2.1 stays in the chip's share for a solver run under a frame | release-6 |
+| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL and 822 from synthesis on 4,700 of 6,247 register bits | release-6 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 554 trunk nets, 0 um below Metal4 outside pin access | release-6, `make trunk_layers` |
+| DRC and LVS | no error, no waiver | 0 DRC markers (862 rules, extra rules included), LVS clean | release-6 |
+| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,289 synthesized, 68,026 placed and routed (1,932 of them spares) | release-6 |
+| spare cells | a bank within 150 um of every register | 69 banks of 28 cells, 26,165 um2, worst register 140.9 um from a bank | release-6, `make spare_map` |
+| starting utilization | 53% | 53.00% (within one row and one site, 0.16 point) | release-6 |
+| outline | 2:1, fixed at RTL freeze; release 2.0's die | 2694.24 x 1349.46 um (3,635,769 um2), goal on die area passed | release-6 |
 
 The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The spares are placed after global placement and do not count toward the starting utilization.
 
 ## Status
 
-Release 2.1 is the 125 MHz grade of release 2.0 on the same RTL, netlist, outline and placement (the specification's RTL freeze and clocking sections). Its RTL is `rtl/` as of release 1.2, and its outline is fixed at 2694.24 x 1349.46 um, which that netlist gives at 53%.
+Release 2.2 is the power recovery of release 2.1 at 125 MHz, a drop-in for 2.1 and 2.0 on the same RTL, netlist, outline and placement (the specification's RTL freeze and clocking sections). Its RTL is `rtl/` as of release 1.2, and its outline is fixed at 2694.24 x 1349.46 um, which that netlist gives at 53%.
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5 and a clock lead for every SRAM, register-level clock gating, 69 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), the starting utilization of 53%, the drop-in for release 2.0, and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of release 2.1's layout (run signoff-3) gave SIGNOFF PASS, and the project's own scripts passed on its netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map, the floorplan check and the drop-in check. `signoff/pending` is empty.
+Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, a clock lead for every SRAM with the SRAM's gate at its tap, register-level clock gating, 69 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), the starting utilization of 53%, the drop-in for releases 2.0 and 2.1, and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of release 2.2's layout (run release-6) gave SIGNOFF PASS, and the project's own scripts passed on its netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map, the floorplan check and the drop-in check. `signoff/pending` is empty.
 
-Open: a mutant score with little margin. In run signoff-3 sign-off caught 26 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%), where release 2.0's run caught 27 of 30. The RTL and the bench are 2.0's. Mutant 15, which 2.0's run set aside after its analysis proved that it changes only a RAM's idle pins, counts as a survivor at 8.00 ns, because that analysis now reaches sign-off's CPU limit with no verdict (runs signoff-3 and release-5, the second on a quiet machine); the cause was not traced. One more survivor would take the score under the bar, and the bench cannot gain a test while it is locked. Of the three survivors of 2.0's draw, one (the solver's root gate held open) shows only in the idle window, which the project's own four-state bench checks but sign-off's bench may not reach into the design for, and two change nothing that the ports show. [tb/README.rst](tb/README.rst) gives each reason. The bench and its case data are held by the specification's lock, so they cannot change in this release. The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill. The views give a parent up to 17.1 ps of optimism on AHB input hold, which the 18 ps margin that the integration notes ask the top level to add still covers.
+Open:
+
+- Both power targets of release 2.2 are missed after three attempts (runs power-2 to power-4): full load is 29.10 mW in all against 26.9 mW, and idle 2.29 mW of standard cells against 2.27 mW. Both improve on release 2.1 (29.34 and 2.60 mW). What limits them (run power-1): at full load the registers behind clock gates take 8.8 mW and the SRAMs 9.3 mW, and neither moves without RTL (more register enables, SRAM accesses and data pins held when unused); the layout's levers reach the clock network, and the drop-in's arrival tolerance bounds how far the tree may change, with `pix_clk` now 48 ps after release 2.0's mean at `slow_1p08V_125C_aged`. In idle, what is left is the ungated tree and its 187 registers. RTL changes were held back by the mutant bar below, which stood at 26 of 30 when the levers were chosen.
+- A mutant score with little margin. Sign-off caught 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%) in run release-6's `make signoff`, 26 of 30 in its `--release` run on the same build an hour later, and 26 of 30 in every run of release 2.1. The RTL and the bench are 2.0's. The difference is mutant 15, which is set aside when sign-off's analysis proves that it changes only a RAM's idle pins, and counts as a survivor when that analysis reaches sign-off's CPU limit. Whether it proves follows the run's surroundings, such as its folders, and not the period or the load (run mutants-1), so any run may give 26. One more survivor would then take the score under the bar, and the bench cannot gain a test while it is locked, so no RTL change was made. [tb/README.rst](tb/README.rst) gives each survivor's reason.
+- The views give a parent up to 13.2 ps of optimism on AHB input hold, on ten inputs with no buffer at their pin, which the 18 ps margin that the integration notes ask the top level to add covers. A buffer at each of those pins was built once (run power-4, build p7) and is left to a later release.
+- The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill.
+- The full-load window leaves out a ratio solver run under a starting frame, which the blanking allows and no bench run measures, and the integration notes keep the whole run's drop in the chip's IR share for it.
 
 The equivalence checker proves the stitched netlist of global placement equal to the RTL in CI. It left routed netlists of this block undecided after 25 minutes (release 1.1's and 1.2's), so sign-off's own equivalence check takes the routed netlist.
 
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels inside the block. The integration notes give the chip's grid its share.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is the 125 MHz speed grade of release 2.0 (`pix_clk` at 8.00 ns), a drop-in for 2.0 at the chip's top level. The function, the RTL, the netlist, the outline, the pins, the scan ports and chains, the macro arrangement and the spare banks are 2.0's. What changed since 2.0:
+Release 2.2 is the power recovery of release 2.1, a drop-in for 2.1 and 2.0 at the chip's top level. The function, the RTL, the netlist, the placement, the outline, the pins, the scan ports and chains, the macro arrangement and the spare banks are 2.1's. What changed since 2.1:
 
-- The constraints run `pix_clk` at 8.00 ns in the functional mode. The readout and output delays stay absolute, so the block's own share of the `rd_*` and `px_*` paths shrinks by 0.70 ns. The AHB-Lite budgets are on `hclk` and do not move, and the functional-mode scan budgets are 25% of the shorter period.
-- Release 2.0's layout missed 8.00 ns by 71 ps, on reads of `u_wb_0` alone (run speed-1). Synthesis at 8.00 ns grew the cell area by 3.3%, past the floorplan check's tolerance, so synthesis, placement and the tree builder keep 2.0's target of 8.70 ns, and the netlist, the placement and the tree over the registers are 2.0's byte for byte.
-- The clock tree is designed for the SRAMs: the tree stage gives each SRAM's clock gates a tap buffer higher up the tree, so that each macro is clocked 0.33 to 0.73 ns ahead of the registers that capture its read data, and repair closes 8.00 ns from the tree on (run speed-2). Metal4 and Metal5 give up 0.10 of their routing capacity instead of 0.15, since the taps add long trunk wires past the east column.
-- The mean clock arrival at the registers stays within 31 ps of 2.0's at every corner (`pix_clk` 2.111 against 2.080 ns at `slow_1p08V_125C_aged`), and `make dropin_check` holds pins, outline, scan ports and arrivals to 2.0's. Why 2.0's tree is two levels shorter than 1.2's was traced to the outline (run trace-1).
-- No RTL change was needed, so the bench and coverage figures are 2.0's and the merge latency stays exactly 11 cycles. The mutant count moved by one mutant whose analysis did not finish (see Open).
-- The same layout at 8.70 ns has +0.824 ns of setup and the bench passes on its final netlist at that period (run grade-115), so release 2.1 also serves the 115 MHz product.
-- The metal-only fix stage (`make fix`) takes 2.1's final database as its base, held to the SHA-256 in 2.1's release record. With the empty difference of record it derives an empty patch and leaves the layout as it is, byte for byte, and its test difference (`eco/tests/test_flag.patch`, a new flag on a free `hrdata` bit) maps onto 14 spares in 5 banks and routes with no violation (run fix-3).
+- Run power-1 broke 2.1's power down by group, unit and instance in both windows (`make power_breakdown`): 76% of the standard cells' full-load power is clock network and registers, and in idle half is the ungated tree and a third its registers.
+- Each SRAM's own clock gate moves up to the tap point and the tap buffer goes behind it, so the buffer and its long wire stop when the macro is idle: the same cells in the other order, with the same lead (run power-3). Idle fell from 2.60 to 2.37 mW.
+- After the tree is built, the tree stage tries each of its largest buffers one size smaller and keeps it where its clock's mean arrival moves by at most 2 ps, within 8 ps in all for `pix_clk` and 20 ps for `hclk` (run power-4): 29 buffers, idle 2.29 mW, full load 19.84 mW of cells.
+- Power recovery on the logic saved 7 uW and was dropped (run power-2).
+- Sign-off's power and IR drop now count the workload's full-load window (29.1 mW, against the whole run's average of 15.0 mW for 2.1), with the record renewed on 2.1's build first. The full-load drop is lower than the whole run's, since the whole run's worst point lies by the ratio solver, which runs after the frame.
+- The drop-in check holds pins, outline, scan ports and mean arrivals to release 2.1 as well as 2.0, and the tree stage and global route report each clock's mean arrival, which every attempt's record gives.
+- The AHB input hold optimism of the views was traced to ten inputs that have no buffer at their pin, not to the views' generation (run power-4).
+- Setup rose to +0.163 ns and hold to +0.080 ns. The same layout at 8.70 ns has +0.863 ns of setup, 26.78 mW in all at full load and 2.13 mW in idle, and the bench passes on its final netlist at that period (run grade-115-2).
+- The fix stage (`make fix`) takes 2.2's final database as its base, held to the SHA-256 in 2.2's release record (run fix-4).
 
-Release 2.1 is commit bbc78cb (tag `v2.1`). Run release-5 rebuilt it from a clean clone with `make signoff`, which gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built and every recorded figure within its bounds, and the project's own scripts, the drop-in check among them, passed on the final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then gave SIGNOFF PASS on the same build, and CI passed on the release commit in 580 s (9 of 9 steps). A second clean clone gave the same final DEF and GDS, whose SHA-256 the record [runs/2026-12-21-release-5.rst](runs/2026-12-21-release-5.rst) gives, and which the fix stage's base check reads ([runs/2026-12-21-fix-3.rst](runs/2026-12-21-fix-3.rst)). The commits after the release commit change only run records, notes, the fix stage's base record and the documents' figures.
+Release 2.2 is tag `v2.2`. Run release-6 built commit 84ab236 (the tree of 68ce07e) from a clean clone: `make views_commit`, then `make signoff SIGNOFF_ARGS=--record`, which gave SIGNOFF PASS with every check passed, the committed views equal to the ones just built, and the record of figures written, and the project's own scripts, the drop-in check against 2.0 and 2.1 among them, passed on the final netlist and layout. `signoff run signoff/hdr_merge.toml --release` then judged the same build with the record committed (commit 105f873): SIGNOFF PASS, every figure of the record within its bounds, in 41 minutes. CI passed on commit 6e9972a in 635 s (9 of 9 steps). A second clean clone gave the same final DEF and GDS, whose SHA-256 the record [runs/2026-12-22-release-6.rst](runs/2026-12-22-release-6.rst) gives, and which the fix stage's base check reads ([runs/2026-12-22-fix-4.rst](runs/2026-12-22-fix-4.rst)). The commits after 105f873 change only documents, run records and the fix stage's base record.
 
 ## Earlier releases
 
@@ -64,12 +74,13 @@ Each earlier release stays buildable from its commit: check out the commit (or t
 
 | release | commit | what it is | record |
 |---|---|---|---|
+| 2.1 | bbc78cb (`v2.1`) | 125 MHz speed grade of release 2.0: SRAM clock taps, 2.0's netlist and placement, same RTL | [release-5](runs/2026-12-21-release-5.rst), [fix-3](runs/2026-12-21-fix-3.rst) |
 | 2.0 | 8d69f25 (`v2.0`) | base-layer revision at 8.70 ns (115 MHz): release 1.2's RTL in an outline sized for it at 53%, the late-gain flag in the base layers | [release-4](runs/2026-12-21-release-4.rst), [fix-2](runs/2026-12-21-fix-2.rst) |
 | 1.2 | 2bad7b4 (`v1.2`) | release 1.1 with a metal-only fix on 37 spares that adds the sticky status bit `STICKY[5]` (`GAINS_LATE`); `make signoff` rebuilds 1.1's base from the tree, holds it to the release-2 hashes and makes the fix | [release-3](runs/2026-12-21-release-3.rst), [fix-1](runs/2026-12-21-fix-1.rst) |
 | 1.1 | 0af13e6 (`v1.1`) | base-layer revision that adds 67 banks of spare cells; the GDS is written with zero dates | [release-2](runs/2026-12-21-release-2.rst) |
 | 1.0 | a93886b (`v1.0`) | first release | [release-1](runs/2026-12-21-release-1.rst) |
 
-Releases 1.0 to 1.2 used a die of 2742.72 x 1375.92 um, at a starting utilization of 51.01% from release 1.0's second netlist on, which the pending list kept open until release 2.0. Releases 1.0 to 2.0 ran the pixel clock at 8.70 ns.
+Releases 1.0 to 1.2 used a die of 2742.72 x 1375.92 um, at a starting utilization of 51.01% from release 1.0's second netlist on, which the pending list kept open until release 2.0. Releases 1.0 to 2.0 ran the pixel clock at 8.70 ns. Release 2.1's power figures in its README (15.03 mW and an IR drop of 0.101%) were sign-off's averages over the whole workload run.
 
 ## Building and testing
 
@@ -77,7 +88,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit ead87e1, whose flow is the release's, it took 668 s on 15 cores (11 minutes), with every step passing.
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 6e9972a, whose build inputs are release 2.2's, `.ci/run` in a clean clone with an empty `HOME` took 635 s on 15 cores (11 minutes), with all nine steps passing.
 
 The views are built from a checkout by
 
@@ -89,7 +100,7 @@ The views are built from a checkout by
 
 and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make dropin_check` (pins, outline, scan ports and mean clock arrivals against release 2.0, after `make signoff`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). The fix stage has `make base_check` (the rebuilt layout against the release record that `BASE_RECORD` names), `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` (the fix's layout, patch report and changed masks, in `build/hdr_merge/eco/`), and `ECO_DIFF=` with `FIX_STAGE=` run another difference in a folder of its own. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make dropin_check` (pins, outline, scan ports and mean clock arrivals against releases 2.0 and 2.1, after `make signoff`), `make power_breakdown` (power by group, unit and instance over both windows of `make power`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). The fix stage has `make base_check` (the rebuilt layout against the release record that `BASE_RECORD` names), `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` (the fix's layout, patch report and changed masks, in `build/hdr_merge/eco/`), and `ECO_DIFF=` with `FIX_STAGE=` run another difference in a folder of its own. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
