@@ -27,7 +27,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT)/lib/$(macro)_slow_1p08V_125C.lib)

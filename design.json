@@ -8,6 +8,8 @@
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_256x32.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/line_buffer.sv",
     "rtl/ahb_regs.sv",
     "rtl/cfg_sync.sv",
     "rtl/row_sequencer.sv",
@@ -74,7 +76,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -73,16 +73,16 @@ module hdr_merge
   logic    shadow_captured;
 
   // Row sequencer outputs
-  logic        lb_hg_enable;
-  logic        lb_hg_write;
-  logic [8:0]  lb_hg_address;
-  logic [63:0] lb_hg_write_data;
-  logic [63:0] lb_hg_read_data;
-  logic        lb_lg_enable;
-  logic        lb_lg_write;
-  logic [8:0]  lb_lg_address;
-  logic [63:0] lb_lg_write_data;
-  logic [63:0] lb_lg_read_data;
+  logic [1:0]       lb_hg_bank_enable;
+  logic             lb_hg_write;
+  logic [7:0]       lb_hg_address;
+  logic [47:0]      lb_hg_write_data;
+  logic [1:0][47:0] lb_hg_read_data;
+  logic [1:0]       lb_lg_bank_enable;
+  logic             lb_lg_write;
+  logic [7:0]       lb_lg_address;
+  logic [47:0]      lb_lg_write_data;
+  logic [1:0][47:0] lb_lg_read_data;
 
   logic        beat_valid;
   logic [47:0] beat_hg_raw;
@@ -125,12 +125,12 @@ module hdr_merge
     .rd_eol             (rd_eol),
     .rd_sof             (rd_sof),
     .rd_eof             (rd_eof),
-    .lb_hg_enable       (lb_hg_enable),
+    .lb_hg_bank_enable  (lb_hg_bank_enable),
     .lb_hg_write        (lb_hg_write),
     .lb_hg_address      (lb_hg_address),
     .lb_hg_write_data   (lb_hg_write_data),
     .lb_hg_read_data    (lb_hg_read_data),
-    .lb_lg_enable       (lb_lg_enable),
+    .lb_lg_bank_enable  (lb_lg_bank_enable),
     .lb_lg_write        (lb_lg_write),
     .lb_lg_address      (lb_lg_address),
     .lb_lg_write_data   (lb_lg_write_data),
@@ -169,20 +169,20 @@ module hdr_merge
   );
 
   // Line buffers
-  sram_1p_512x64 u_lb_hg (
+  line_buffer u_lb_hg (
     .clk        (pix_clk),
     .test_mode  (test_mode),
-    .enable     (lb_hg_enable),
+    .enable     (lb_hg_bank_enable),
     .write      (lb_hg_write),
     .address    (lb_hg_address),
     .write_data (lb_hg_write_data),
     .read_data  (lb_hg_read_data)
   );
 
-  sram_1p_512x64 u_lb_lg (
+  line_buffer u_lb_lg (
     .clk        (pix_clk),
     .test_mode  (test_mode),
-    .enable     (lb_lg_enable),
+    .enable     (lb_lg_bank_enable),
     .write      (lb_lg_write),
     .address    (lb_lg_address),
     .write_data (lb_lg_write_data),

@@ -23,16 +23,16 @@ module row_sequencer
   input  logic        rd_eof,
 
   // Line buffers
-  output logic        lb_hg_enable,
-  output logic        lb_hg_write,
-  output logic [8:0]  lb_hg_address,
-  output logic [63:0] lb_hg_write_data,
-  input  logic [63:0] lb_hg_read_data,
-  output logic        lb_lg_enable,
-  output logic        lb_lg_write,
-  output logic [8:0]  lb_lg_address,
-  output logic [63:0] lb_lg_write_data,
-  input  logic [63:0] lb_lg_read_data,
+  output logic [1:0]       lb_hg_bank_enable,
+  output logic             lb_hg_write,
+  output logic [7:0]       lb_hg_address,
+  output logic [47:0]      lb_hg_write_data,
+  input  logic [1:0][47:0] lb_hg_read_data,
+  output logic [1:0]       lb_lg_bank_enable,
+  output logic             lb_lg_write,
+  output logic [7:0]       lb_lg_address,
+  output logic [47:0]      lb_lg_write_data,
+  input  logic [1:0][47:0] lb_lg_read_data,
 
   // OV beat at edge 3
   output logic        beat_valid,
@@ -308,6 +308,9 @@ module row_sequencer
   assign pipeline_empty = !port_valid && !pipeline_busy;
 
   // Stage 1: line-buffer accesses
+  logic lb_hg_enable;
+  logic lb_lg_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_hg_enable <= 1'b0;
@@ -330,18 +333,13 @@ module row_sequencer
     data_1   <= port_data;
   end
 
-  logic [63:0] line_write_data;
-
-  always_comb begin
-    for (int sample = 0; sample < 4; sample++) begin
-      line_write_data[16*sample +: 16] = {4'd0, data_1[12*sample +: 12]};
-    end
-  end
-
-  assign lb_hg_address    = column_1;
-  assign lb_lg_address    = column_1;
-  assign lb_hg_write_data = line_write_data;
-  assign lb_lg_write_data = line_write_data;
+  // Even columns in bank 0, odd columns in bank 1, so that every row of two or more beats uses both
+  assign lb_hg_bank_enable = {lb_hg_enable & column_1[0], lb_hg_enable & ~column_1[0]};
+  assign lb_lg_bank_enable = {lb_lg_enable & column_1[0], lb_lg_enable & ~column_1[0]};
+  assign lb_hg_address     = column_1[8:1];
+  assign lb_lg_address     = column_1[8:1];
+  assign lb_hg_write_data  = data_1;
+  assign lb_lg_write_data  = data_1;
 
   // Stage 1: row information and markers, read only for an OV beat
   logic [5:0] zone_1;
@@ -466,12 +464,19 @@ module row_sequencer
     end
   end
 
-  // Line-buffer read data, registered beside the macros with no logic in front
+  // Line-buffer read data, registered beside the macros behind the bank select
+  // The select is the bank enable of the read, so a bank enabled out of turn corrupts the data.
+  logic [1:0] lb_hg_select;
+  logic [1:0] lb_lg_select;
+
   always_ff @(posedge gated_clk) begin
-    for (int sample = 0; sample < 4; sample++) begin
-      beat_hg_raw[12*sample +: 12] <= lb_hg_read_data[16*sample +: 12];
-      beat_lg_raw[12*sample +: 12] <= lb_lg_read_data[16*sample +: 12];
-    end
+    lb_hg_select <= lb_hg_bank_enable;
+    lb_lg_select <= lb_lg_bank_enable;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    beat_hg_raw <= ({48{lb_hg_select[0]}} & lb_hg_read_data[0]) | ({48{lb_hg_select[1]}} & lb_hg_read_data[1]);
+    beat_lg_raw <= ({48{lb_lg_select[0]}} & lb_lg_read_data[0]) | ({48{lb_lg_select[1]}} & lb_lg_read_data[1]);
   end
 
 endmodule

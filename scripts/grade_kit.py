@@ -18,6 +18,7 @@ SRAMS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
 ]
 
 # Graded views that the aged corners read, and the delay tables that aging scales

@@ -61,6 +61,10 @@ lib = { slow = "$kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", t
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lib = { slow = "$kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$kit/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$kit/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$kit/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
