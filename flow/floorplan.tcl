@@ -99,10 +99,12 @@ foreach {layer pitches} $tracks {
 set_routing_layers -signal [join $signal_layers -]
 
 # Macro places
-# The north row and the south row sit on the core edges. The fitter banks stack in the east
-# between them, one facing down and one up across their own channel, and the slack in height
-# goes evenly into the three pin channels of that column. The rd and px channels take the
-# slack in width.
+# Each line buffer is a pair of banks stacked on the north edge, bank 0 facing down and bank 1 up
+# across their shared channel. The HG pair takes the north-west corner and the LG pair stands just
+# west of the fitter column, so the rd channel between the pairs takes the slack in width. The first
+# ratio table sits in the north-east corner above the fitter banks, which stack in the east between
+# it and the south row, one facing down and one up across their own channel, and the slack in height
+# goes evenly into the three pin channels of that column.
 set macros [find_macros]
 foreach {wrapper row orient} $macro_plan {
   set master [[dict get $macros $wrapper] getMaster]
@@ -114,13 +116,18 @@ set bottom $margin_y
 set right [expr {$margin_x + $core_width}]
 set top [expr {$margin_y + $core_height}]
 
-set x(u_lb_hg) [expr {$left + $macro_halo}]
 set x(u_rt_0) [expr {$right - $macro_halo - $width(u_rt_0)}]
-set x(u_lb_lg) [expr {$x(u_rt_0) - $side_gap - $width(u_lb_lg)}]
-foreach wrapper {u_lb_hg u_lb_lg u_rt_0} {
-  set y($wrapper) [expr {$top - $macro_halo - $height($wrapper)}]
+set y(u_rt_0) [expr {$top - $macro_halo - $height(u_rt_0)}]
+set x(u_fb_lg) [expr {$right - $macro_halo - $width(u_fb_lg)}]
+set x(u_fb_ov) [expr {$right - $macro_halo - $width(u_fb_ov)}]
+set x(u_lb_hg.u_bank_0) [expr {$left + $macro_halo}]
+set x(u_lb_lg.u_bank_0) [expr {$x(u_fb_lg) - $side_gap - $width(u_lb_lg.u_bank_0)}]
+foreach buffer {u_lb_hg u_lb_lg} {
+  set x($buffer.u_bank_1) $x($buffer.u_bank_0)
+  set y($buffer.u_bank_0) [expr {$top - $macro_halo - $height($buffer.u_bank_0)}]
+  set y($buffer.u_bank_1) [expr {$y($buffer.u_bank_0) - $pair_channel - $height($buffer.u_bank_1)}]
 }
-set rd_channel [expr {$x(u_lb_lg) - $x(u_lb_hg) - $width(u_lb_hg)}]
+set rd_channel [expr {$x(u_lb_lg.u_bank_0) - $x(u_lb_hg.u_bank_0) - $width(u_lb_hg.u_bank_0)}]
 
 set x(u_rt_1) [expr {$right - $macro_halo - $width(u_rt_1)}]
 set x(u_wb_1) [expr {$x(u_rt_1) - $side_gap - $width(u_wb_1)}]
@@ -131,12 +138,12 @@ foreach wrapper {u_wb_0 u_wb_1 u_rt_1} {
   set y($wrapper) [expr {$bottom + $macro_halo}]
 }
 
-set column_room [expr {$y(u_lb_lg) - $y(u_wb_1) - $height(u_wb_1)}]
+set column_room [expr {$y(u_rt_0) - $y(u_wb_1) - $height(u_wb_1)}]
 set column_need [expr {3.0 * $pin_channel + $height(u_fb_lg) + $height(u_fb_ov)}]
 set column_slack [expr {($column_room - $column_need) / 3.0}]
 set x(u_fb_lg) [expr {$right - $macro_halo - $width(u_fb_lg)}]
 set x(u_fb_ov) [expr {$right - $macro_halo - $width(u_fb_ov)}]
-set y(u_fb_lg) [expr {$y(u_lb_lg) - $pin_channel - $column_slack - $height(u_fb_lg)}]
+set y(u_fb_lg) [expr {$y(u_rt_0) - $pin_channel - $column_slack - $height(u_fb_lg)}]
 set y(u_fb_ov) [expr {$y(u_fb_lg) - $pin_channel - $column_slack - $height(u_fb_ov)}]
 
 puts [format "Channels: rd %.1f um, px %.1f um, east column %.1f um each" \
@@ -275,8 +282,8 @@ proc place_edge_pins {edge names from to} {
   puts [format "  %-5s %3d pins from %.1f to %.1f um" $edge $count $from $to]
 }
 
-place_edge_pins north $pins_north [expr {$x(u_lb_hg) + $width(u_lb_hg)}] $x(u_lb_lg)
+place_edge_pins north $pins_north [expr {$x(u_lb_hg.u_bank_0) + $width(u_lb_hg.u_bank_0)}] $x(u_lb_lg.u_bank_0)
 place_edge_pins south $pins_south [expr {$x(u_wb_0) + $width(u_wb_0)}] $x(u_wb_1)
-place_edge_pins west $pins_west [expr {$bottom + $macro_halo}] [expr {$y(u_lb_hg) - $pin_channel}]
+place_edge_pins west $pins_west [expr {$bottom + $macro_halo}] [expr {$y(u_lb_hg.u_bank_1) - $macro_halo}]
 
 save_stage

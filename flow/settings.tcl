@@ -8,11 +8,11 @@ set core_utilization 53.0
 set outline_aspect 2.0
 set core_margin 10.0
 set site CoreSite
-set plan_min_core {2240 1180}
+set plan_min_core {2228 1102}
 
-# Outline of release 2.0, fixed at its RTL freeze, as its synthesized netlist gave it at 53%
-# (releases 1.0 to 1.2 used 2742.72 x 1375.92 um)
-set frozen_outline {2694.24 1349.46}
+# The outline is left to the measured area until release 3.0's RTL freeze fixes it (releases 2.0
+# to 2.2 used 2694.24 x 1349.46 um, releases 1.0 to 1.2 2742.72 x 1375.92 um)
+set frozen_outline {}
 set signal_layers {Metal1 Metal5}
 
 # Tracks on the cells' own grid, which the kit's defaults miss
@@ -27,16 +27,19 @@ set tracks {
 }
 
 # Macros: wrapper instance, row, orientation
-# Every SRAM has its signal pins on the bottom edge, so N faces them south and FS north.
+# Every SRAM has its signal pins on the bottom edge, so N faces them south and FS north. Bank 1 of
+# each line buffer sits in the pair row, below its bank 0 and facing it across their shared channel.
 set macro_plan {
-  u_lb_hg north N
-  u_lb_lg north N
-  u_rt_0  north N
-  u_fb_lg east  N
-  u_fb_ov east  FS
-  u_wb_0  south FS
-  u_wb_1  south FS
-  u_rt_1  south FS
+  u_lb_hg.u_bank_0 north N
+  u_lb_hg.u_bank_1 pair  FS
+  u_lb_lg.u_bank_0 north N
+  u_lb_lg.u_bank_1 pair  FS
+  u_rt_0           north N
+  u_fb_lg          east  N
+  u_fb_ov          east  FS
+  u_wb_0           south FS
+  u_wb_1           south FS
+  u_rt_1           south FS
 }
 set macro_cell_name u_mem
 set macro_halo 40.0
@@ -44,6 +47,7 @@ set pin_edge_halo 10.0
 set pin_channel 100.0
 set side_gap 50.0
 set data_channel 120.0
+set pair_channel 120.0
 
 # Rows stop this far from every macro, so that no rail, tap or filler meets its well and Metal1
 # edge (M1.b, NW.b1 and NBL markers and Metal1 shorts in LVS with rows cut flush).
@@ -154,6 +158,8 @@ set clock_trunk_buffer sg13g2_buf_4
 # of setup to spare, lose the same.
 set sram_clock_lead 0.40
 set sram_clock_buffer sg13g2_buf_8
+# Gates between a macro and its read register that the tap search follows (the line buffers' bank select)
+set sram_select_depth 3
 
 # Tree buffers sized down after the tree is built: clock, size, smaller size, and the most that the
 # clock's mean arrival may move in all at the tree stage's estimate. Sign-off's extraction reads

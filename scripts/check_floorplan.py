@@ -268,9 +268,10 @@ def check_floorplan(checks, start, placed, masters, settings):
                       f"{wrapper} is {component['orient']}, planned {orient}")
         box = box_of(component, masters)
         boxes[wrapper] = (box, orient)
-        edge = {"north": core[3] - box[3], "south": box[1] - core[1], "east": core[2] - box[2]}[row]
-        checks.expect(halo - 0.01 <= edge <= halo + 4.0,
-                      f"{wrapper} is {edge:.1f} um from the {row} edge of the core")
+        if row != "pair":
+            edge = {"north": core[3] - box[3], "south": box[1] - core[1], "east": core[2] - box[2]}[row]
+            checks.expect(halo - 0.01 <= edge <= halo + 4.0,
+                          f"{wrapper} is {edge:.1f} um from the {row} edge of the core")
         print(f"{wrapper:8} {component['orient']:3} at {box[0]:8.2f} {box[1]:8.2f}")
 
     for wrapper, (box, orient) in boxes.items():
@@ -315,11 +316,24 @@ def check_floorplan(checks, start, placed, masters, settings):
         checks.expect(inside, f"soft blockage {blockage} lies outside every halo")
 
     channel = float(settings["data_channel"])
-    for name, left, right in (("rd", "u_lb_hg", "u_lb_lg"), ("px", "u_wb_0", "u_wb_1")):
+    for name, left, right in (("rd", "u_lb_hg.u_bank_0", "u_lb_lg.u_bank_0"), ("px", "u_wb_0", "u_wb_1")):
         if left in boxes and right in boxes:
             width = boxes[right][0][0] - boxes[left][0][2]
             print(f"{name} channel {width:.1f} um")
             checks.expect(width >= channel - 0.01, f"{name} channel {width:.1f} um is under {channel} um")
+
+    # Line-buffer pairs: bank 1 right under bank 0, the two pin edges facing across their channel
+    pair_channel = float(settings["pair_channel"])
+    for wrapper, row in zip(plan[0::3], plan[1::3]):
+        partner = wrapper.replace("u_bank_1", "u_bank_0")
+        if row != "pair" or wrapper not in boxes or partner not in boxes:
+            continue
+        (box, orient), (partner_box, partner_orient) = boxes[wrapper], boxes[partner]
+        gap = partner_box[1] - box[3]
+        print(f"{wrapper.split('.')[0]} pair channel {gap:.1f} um")
+        checks.expect(orient == "FS" and partner_orient == "N", f"{wrapper} and {partner} do not face each other")
+        checks.expect(abs(box[0] - partner_box[0]) < 0.01, f"{wrapper} is not right under {partner}")
+        checks.expect(gap >= pair_channel - 0.01, f"{wrapper} pair channel {gap:.1f} um is under {pair_channel} um")
 
     # Pins on their sides, in bus order
     die = placed.die
