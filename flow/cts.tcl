@@ -135,23 +135,33 @@ proc input_net {inst} {
   return ""
 }
 
-# Clock pins of the registers behind a net, through any buffers that repair put in
-proc capture_clock_pins {net} {
+# Clock pins of the registers behind a net, through any buffers that repair put in and through the
+# gates of a bank select, up to sram_select_depth of them
+proc capture_clock_pins {net {depth 0}} {
   set pins {}
   foreach load [net_loads $net] {
     set inst [$load getInst]
     set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [[$load getMTerm] getName] eq "D"} {
-      lappend pins [iterm_name $clock]
-    } elseif {[is_tree_cell $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[capture_clock_pins [$output getNet]]
-        }
+    if {$clock ne "NULL"} {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend pins [iterm_name $clock]
+      }
+      continue
+    }
+    set next $depth
+    if {![is_tree_cell $inst]} {
+      incr next
+      if {$next > $::sram_select_depth} {
+        continue
+      }
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[capture_clock_pins [$output getNet] $next]
       }
     }
   }
-  return $pins
+  return [lsort -unique $pins]
 }
 
 proc distance {inst x y} {

@@ -24,7 +24,7 @@ read_spef $::env(CLASS_SPEF)
 
 # Path classes
 # A path takes the first class that matches it, in this order.
-set macro_names {u_lb_hg u_lb_lg u_wb_0 u_wb_1 u_fb_lg u_fb_ov u_rt_0 u_rt_1}
+set macro_names {u_lb_hg.u_bank_0 u_lb_hg.u_bank_1 u_lb_lg.u_bank_0 u_lb_lg.u_bank_1 u_wb_0 u_wb_1 u_fb_lg u_fb_ov u_rt_0 u_rt_1}
 set root_gates {u_lane_gate u_seq.u_root_gate u_fetch.u_root_gate u_fitter.u_root_gate u_solver.u_root_gate u_cfg.u_root_gate}
 
 proc unit_of {pin} {
