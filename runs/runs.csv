@@ -40,3 +40,4 @@ power-4 p9,2026-12-22,51cb864 with 4 ps for pix_clk,global route (3 tracks over;
 release-6,2026-12-22,84ab236 (tree of 68ce07e) in a clean clone; --release on 105f873,make views_commit and make signoff SIGNOFF_ARGS=--record (SIGNOFF PASS) and signoff --release; a second clean clone gave the same DEF and GDS,1,55289,68026,56.36,2694.24x1349.46,0.163,0.000,0.080,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
 grade-115-2,2026-12-22,51cb864 (build p8; DEF equal to release-6's),release 2.2's layout at 8.70 ns: sign-off's timing group (every slack item passed; period check fails against the 8.00 ns limit); all bench runs on the final netlist and make power at 8.70 ns,1,55289,68026,56.36,2694.24x1349.46,0.863,0.000,0.080,0,not run,sign-off timing group: 5 corners x 2 modes; pix_clk 8.70 ns
 fix-4,2026-12-22,68ce07e with the release-6 record,fix stage on release 2.2's base: empty difference (DEF and GDS equal the base) and test difference (8 gates and 1 flop on 14 spares; 9 masks); a changed next state refused,1,55289,68026,56.36,2694.24x1349.46,0.167,0.000,0.116,0,0 router markers,flow's two aged corners on the test fix; not signed off
+banks-1,2026-12-22,58e0a49 (RTL) and 724b073 (floorplan),mutant check twice on the banked line buffers (27/30 and 16/20 in both) and the ten-macro floorplan; trial at global route not finished,1,55592,,52.95,2684.16x1345.68,,,,,not run,RTL sign-off checks only; no layout timing

@@ -36,11 +36,15 @@ The size estimate of about 33,000 cells could not hold: each merge lane needs ei
 
 ## Status
 
-Release 2.2 is the power recovery of release 2.1 at 125 MHz, a drop-in for 2.1 and 2.0 on the same RTL, netlist, outline and placement (the specification's RTL freeze and clocking sections). Its RTL is `rtl/` as of release 1.2, and its outline is fixed at 2694.24 x 1349.46 um, which that netlist gives at 53%.
+Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout. Release 3.0, with each line buffer in two 256x48 banks and a new outline, is in progress on HEAD and is not signed off. Its figures below come from run banks-1 (commits 58e0a49 and 724b073); the targets table and the release 2.2 section give 2.2's figures from run release-6.
 
-Closed: the specification, the reference model, the RTL at full size, the self-checking testbench (twelve runs, all passing in both simulators), the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS on the planned floorplan with the clock trunk on Metal4 and Metal5, a clock lead for every SRAM with the SRAM's gate at its tap, register-level clock gating, 69 banks of spare cells for metal-only fixes (the specification's Spare cells section, the spare map in the integration notes), the starting utilization of 53%, the drop-in for releases 2.0 and 2.1, and the hand-off views at all five corners, whose small files are committed in `views/` and held to every build by sign-off's rebuilt check. The whole sign-off of release 2.2's layout (run release-6) gave SIGNOFF PASS, and the project's own scripts passed on its netlist and layout: scan shift through every chain, the four-state runs, the trunk-layer check, the idle power measurement, the spare map, the floorplan check and the drop-in check. `signoff/pending` is empty.
+Closed for 3.0: the banked line buffers in the RTL, with all twelve bench runs passing, and sign-off's mutant check run twice on them, 27 of 30 and 16 of 20 in both runs with only release 2.2's survivors and no survivor on a changed line; the 256x48 macro graded and named in sign-off's configuration; the floorplan of ten macros, whose outline the first synthesis of 3.0 gives at 52.95%, 2684.16 x 1345.68 um (3,612,020 um2, within the specification's band). The outline is not yet frozen.
 
-Open:
+Closed for 2.2: the specification, the reference model, the RTL at full size, the self-checking testbench, the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS with the clock trunk on Metal4 and Metal5, a clock lead for every SRAM with the SRAM's gate at its tap, register-level clock gating, spare cells, the drop-in for releases 2.0 and 2.1, and the hand-off views in `views/`. The whole sign-off of release 2.2's layout (run release-6) gave SIGNOFF PASS.
+
+Open for 3.0: the trial layout judged at global route, the tree designed for the new outline and for idle power, a buffer at every input pin, detailed routing, the GDS, sign-off in full, `make power` at 8.00 and 8.70 ns, the RTL freeze with the frozen outline, the hand-off views of 3.0 (the committed views are 2.2's, so sign-off's rebuilt check fails on HEAD's layout until they are renewed), the drop-in check's removal from `make signoff` (3.0 fails it by design), the specification's sections on the banks, and the design review of this change.
+
+Open from 2.2:
 
 - Both power targets of release 2.2 are missed after three attempts (runs power-2 to power-4): full load is 29.10 mW in all against 26.9 mW, and idle 2.29 mW of standard cells against 2.27 mW. Both improve on release 2.1 (29.34 and 2.60 mW). What limits them (run power-1): at full load the registers behind clock gates take 8.8 mW and the SRAMs 9.3 mW, and neither moves without RTL (more register enables, SRAM accesses and data pins held when unused); the layout's levers reach the clock network, and the drop-in's arrival tolerance bounds how far the tree may change, with `pix_clk` now 48 ps after release 2.0's mean at `slow_1p08V_125C_aged`. In idle, what is left is the ungated tree and its 187 registers. RTL changes were held back by the mutant bar below, which stood at 26 of 30 when the levers were chosen.
 - A mutant score with little margin. Sign-off caught 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%) in run release-6's `make signoff`, 26 of 30 in its `--release` run on the same build an hour later, and 26 of 30 in every run of release 2.1. The RTL and the bench are 2.0's. The difference is mutant 15, which is set aside when sign-off's analysis proves that it changes only a RAM's idle pins, and counts as a survivor when that analysis reaches sign-off's CPU limit. Whether it proves follows the run's surroundings, such as its folders, and not the period or the load (run mutants-1), so any run may give 26. One more survivor would then take the score under the bar, and the bench cannot gain a test while it is locked, so no RTL change was made. [tb/README.rst](tb/README.rst) gives each survivor's reason.
