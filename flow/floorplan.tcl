@@ -125,7 +125,8 @@ set x(u_lb_lg.u_bank_0) [expr {$x(u_fb_lg) - $side_gap - $width(u_lb_lg.u_bank_0
 foreach buffer {u_lb_hg u_lb_lg} {
   set x($buffer.u_bank_1) $x($buffer.u_bank_0)
   set y($buffer.u_bank_0) [expr {$top - $macro_halo - $height($buffer.u_bank_0)}]
-  set y($buffer.u_bank_1) [expr {$y($buffer.u_bank_0) - $pair_channel - $height($buffer.u_bank_1)}]
+  # One row more, since bank 0 may snap down by up to a row toward the middle of the core
+  set y($buffer.u_bank_1) [expr {$y($buffer.u_bank_0) - $pair_channel - $row_height - $height($buffer.u_bank_1)}]
 }
 set rd_channel [expr {$x(u_lb_lg.u_bank_0) - $x(u_lb_hg.u_bank_0) - $width(u_lb_hg.u_bank_0)}]
 
