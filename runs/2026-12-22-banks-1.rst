@@ -56,5 +56,10 @@ start of placement. Channels: rd 556.6 um, px 556.6 um, east column 173.9 um eac
 build set each pair's channel to exactly 120 um before the macros snapped to rows, and the check
 failed at 119.4 um; the floorplan now leaves one more row.
 
+The steps of CI passed on commit ff7a8b1's build: the floorplan check (69,995 passed, pair channels
+123.1 um), equivalence of the stitched netlist to the RTL (EQUIVALENT, ten macros compared at their
+pins), sign-off's early run on the stitched placement, scan shift through all eight chains (seven of
+814 flops and one of 553), and all twelve bench runs in the four-state simulator.
+
 What was not done in this run: the trial at global route, the tree stage's report of the ungated
 tree, detailed routing, the GDS and sign-off in full. They are open in the README.
