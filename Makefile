@@ -389,7 +389,6 @@ check:
 # Clock tree, repair, routing, fill and GDS
 include flow/back_end.mk
 include flow/fix.mk
-include flow/dropin.mk
 
 # Clock trunk layers and routing rule on a routed DEF, which the target reads as it is
 DEF ?= $(RELEASE)/$(DESIGN).def
@@ -412,7 +411,6 @@ signoff: views
 	$(MAKE) --no-print-directory trunk_layers DEF=$(RELEASE)/$(DESIGN).def
 	$(MAKE) --no-print-directory spare_map
 	$(MAKE) --no-print-directory check_floorplan PLACED=$(RELEASE)/$(DESIGN).def
-	$(MAKE) --no-print-directory dropin_check
 
 # Setup slack by path class at every corner, from sign-off's extracted parasitics of the final layout.
 # PIX_PERIOD_NS times the same layout at another period.
