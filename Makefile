@@ -345,6 +345,16 @@ power_breakdown: $(KIT)/graded
 	  > $(POWER_DIR)/breakdown.txt
 	@head -n 20 $(POWER_DIR)/breakdown.txt
 
+# Power of the global-routed layout on the router's estimated parasitics, by the same windows as make
+# power, to judge a layout before detailed routing
+ROUTE_POWER := $(BUILD)/route_power
+.PHONY: power_route_global
+power_route_global: private override THREADS = $(BACK_END_THREADS)
+power_route_global: $(BUILD)/route_global/$(DESIGN).odb
+	@mkdir -p $(ROUTE_POWER)
+	STAGE=route_power PREVIOUS=route_global $(call run_layout,flow/stage_spef.tcl,$(ROUTE_POWER)/stage_spef.log)
+	$(MAKE) power NETLIST=$(ROUTE_POWER)/$(DESIGN).v SPEF=$(ROUTE_POWER)/$(DESIGN).spef POWER_DIR=$(ROUTE_POWER)
+
 # Tests of every landing
 # Each step logs to build/check. The layout checks need the flow, so they are failed unrun when it fails.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants

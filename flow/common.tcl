@@ -194,3 +194,92 @@ proc report_mean_arrivals {label} {
   }
   close $report
 }
+
+# Clock tree figures
+# For each clock and corner: the mean arrival at its registers, the spread of their late arrivals,
+# and the largest slew at a register clock pin and anywhere in the tree. The ungated tree runs from
+# the port through buffers and inverters to the first clock gate or register, and it is the part
+# that switches in every idle cycle, so its levels, cells and wire length are counted apart.
+proc report_clock_tree {label} {
+  set block [ord::get_db_block]
+  set report [open [file join $::report_dir clock_tree.rpt] w]
+  foreach clock $::clock_ports {
+    set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    foreach corner $::timing_corners {
+      set late {}
+      foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_full_name $pin] }
+        if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> time]} {
+          lappend late $time
+        }
+      }
+      if {[llength $late] != [llength $pins]} {
+        error "$clock at $corner: [expr {[llength $pins] - [llength $late]}] register clock pins without a rising arrival"
+      }
+      set late [lsort -real $late]
+      set line [format "%s: %s %s registers %d mean %.4f ns late arrival %.4f to %.4f ns spread %.4f ns" \
+        $label $clock $corner [llength $pins] [mean_clock_arrival $clock $corner] \
+        [lindex $late 0] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
+      puts $line
+      puts $report $line
+    }
+
+    set register_slew 0.0
+    foreach pin $pins {
+      set register_slew [expr {max($register_slew, [get_property $pin slew_max])}]
+    }
+
+    # Ungated tree, breadth first from the port
+    set cells {}
+    set wire 0.0
+    set tree_slew 0.0
+    set gate_levels {}
+    set pending [list [list [[$block findBTerm $clock] getNet] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net level
+      set pending [lrange $pending 1 end]
+      set box [$net getTermBBox]
+      set wire [expr {$wire + [microns [expr {[$box dx] + [$box dy]}]]}]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set tree_slew [expr {max($tree_slew, [get_property $pin slew_max])}]
+        if {$master in $::clock_gate_cells} {
+          lappend gate_levels $level
+          continue
+        }
+        set tree_cell 0
+        foreach pattern $::clock_tree_masters {
+          if {[string match $pattern $master]} {
+            set tree_cell 1
+          }
+        }
+        if {!$tree_cell} {
+          continue
+        }
+        dict incr cells $master
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    set gate_levels [lsort -integer $gate_levels]
+    set count [tcl::mathop::+ 0 {*}[dict values $cells]]
+    set line [format "%s: %s ungated tree %d cells (%s), %d to %d levels to %d clock gates, %.0f um of wire by bounding box" \
+      $label $clock $count [join [lmap {master number} [lsort -stride 2 $cells] {list $master $number}] ", "] \
+      [lindex $gate_levels 0] [lindex $gate_levels end] [llength $gate_levels] $wire]
+    puts $line
+    puts $report $line
+    set line [format "%s: %s largest slew %.4f ns at a register clock pin, %.4f ns in the ungated tree" \
+      $label $clock $register_slew $tree_slew]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}

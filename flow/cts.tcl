@@ -22,6 +22,34 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer at every port that switches. Constant ports and clocks get none.
 buffer_ports -inputs -outputs
 
+# Lone buffers of inputs
+# Timing-driven placement can leave an input driving one repair buffer deep in the block, and
+# buffer_ports skips a port that drives a buffer, so its pin net ran 560 to 790 um in release 2.2
+# and the timing view read that input's hold optimistic. Each such buffer moves beside its pin.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getName] in $constant_ports
+      || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  lassign [$buffer getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > [dbu 20.0]} {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Lone input buffers moved beside their pins: $moved"
+
 # Pin access
 # The row along each SRAM's pin edge is kept free, because the router cannot reach the address
 # pins (0.51 um apart) past cells that stand right below them. The other edges keep a narrow
@@ -186,11 +214,18 @@ proc mean_arrivals {} {
   return $means
 }
 
-# The clock port at the top of a tree cell's branch
+# The clock port at the top of a tree cell's branch, followed up through tree cells and clock gates
+# alone. A data buffer gets none, since the way up from it can run round a register loop forever.
 proc tree_clock {inst} {
   while {1} {
-    set net [input_net $inst]
-    if {$net eq ""} {
+    if {[[$inst getMaster] getName] in $::clock_gate_cells} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_tree_cell $inst]} {
+      set net [input_net $inst]
+    } else {
+      return ""
+    }
+    if {$net eq "" || $net eq "NULL"} {
       return ""
     }
     set bterms [$net getBTerms]
@@ -464,6 +499,7 @@ check_placement -verbose -report_file_name [file join $report_dir placement_faul
 # Results
 estimate_parasitics -placement
 report_cts -out_file [file join $report_dir cts.rpt]
+report_clock_tree "Tree"
 foreach corner $timing_corners {
   report_clock_latency -corner $corner > [file join $report_dir clock_latency_$corner.rpt]
   report_clock_skew -corner $corner > [file join $report_dir clock_skew_$corner.rpt]

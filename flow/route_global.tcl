@@ -62,6 +62,7 @@ set antenna_count [check_antennas -report_file [file join $report_dir antennas.r
 estimate_parasitics -global_routing
 report_corners "Final"
 report_mean_arrivals "Global route"
+report_clock_tree "Global route"
 set overflow 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]

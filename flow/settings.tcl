@@ -10,9 +10,9 @@ set core_margin 10.0
 set site CoreSite
 set plan_min_core {2228 1102}
 
-# The outline is left to the measured area until release 3.0's RTL freeze fixes it (releases 2.0
-# to 2.2 used 2694.24 x 1349.46 um, releases 1.0 to 1.2 2742.72 x 1375.92 um)
-set frozen_outline {}
+# Release 3.0's outline, frozen at its RTL freeze as the first synthesis of the banked line buffers
+# gave it at 53% (releases 2.0 to 2.2 used 2694.24 x 1349.46 um, releases 1.0 to 1.2 2742.72 x 1375.92 um)
+set frozen_outline {2684.16 1345.68}
 set signal_layers {Metal1 Metal5}
 
 # Tracks on the cells' own grid, which the kit's defaults miss
