@@ -100,8 +100,8 @@ set_routing_layers -signal [join $signal_layers -]
 
 # Macro places
 # Each line buffer is a pair of banks stacked on the north edge, bank 0 facing down and bank 1 up
-# across their shared channel. The HG pair takes the north-west corner and the LG pair stands just
-# west of the fitter column, so the rd channel between the pairs takes the slack in width. The first
+# across their shared channel. The HG pair takes the north-west corner and the LG pair stands a data
+# channel west of the fitter column, so the rd channel between the pairs takes the slack in width. The first
 # ratio table sits in the north-east corner above the fitter banks, which stack in the east between
 # it and the south row, one facing down and one up across their own channel, and the slack in height
 # goes evenly into the three pin channels of that column.
@@ -121,7 +121,7 @@ set y(u_rt_0) [expr {$top - $macro_halo - $height(u_rt_0)}]
 set x(u_fb_lg) [expr {$right - $macro_halo - $width(u_fb_lg)}]
 set x(u_fb_ov) [expr {$right - $macro_halo - $width(u_fb_ov)}]
 set x(u_lb_hg.u_bank_0) [expr {$left + $macro_halo}]
-set x(u_lb_lg.u_bank_0) [expr {$x(u_fb_lg) - $side_gap - $width(u_lb_lg.u_bank_0)}]
+set x(u_lb_lg.u_bank_0) [expr {$x(u_fb_lg) - $pair_side_gap - $width(u_lb_lg.u_bank_0)}]
 foreach buffer {u_lb_hg u_lb_lg} {
   set x($buffer.u_bank_1) $x($buffer.u_bank_0)
   set y($buffer.u_bank_0) [expr {$top - $macro_halo - $height($buffer.u_bank_0)}]

@@ -46,6 +46,9 @@ set macro_halo 40.0
 set pin_edge_halo 10.0
 set pin_channel 100.0
 set side_gap 50.0
+# The LG pair's lower bank stands beside the top of the fitter column, and the 50 um slot between
+# them overflowed in Metal2 and Metal4 at global route (run banks-2), so that gap is a data channel.
+set pair_side_gap 120.0
 set data_channel 120.0
 set pair_channel 120.0
 
@@ -163,10 +166,11 @@ set sram_select_depth 3
 
 # Tree buffers sized down after the tree is built: clock, size, smaller size, and the most that the
 # clock's mean arrival may move in all at the tree stage's estimate. Sign-off's extraction reads
-# nearly three times the tree stage's move for pix_clk (8 ps became 22 ps in run power-4), and
-# pix_clk already arrived 31 ps after release 2.0's mean, so it gets the least. hclk arrives as in 2.0.
+# nearly three times the tree stage's move for pix_clk (8 ps became 22 ps in run power-4). Release
+# 3.0 is a new integration whose arrivals are given anew, so pix_clk may move 30 ps, about 85 ps
+# extracted, against +0.298 ns of setup at global route in run banks-2.
 set clock_resize {
-  pix_clk sg13g2_buf_16 sg13g2_buf_8 0.008
+  pix_clk sg13g2_buf_16 sg13g2_buf_8 0.030
   hclk    sg13g2_buf_16 sg13g2_buf_8 0.020
   hclk    sg13g2_buf_8  sg13g2_buf_4 0.020
 }

@@ -11,7 +11,7 @@ netlist with the router's estimated parasitics.
 The tree stage did not finish at first. Its search for the clock port above each tree buffer walked
 up the first input of any cell, and on 3.0's netlist one ``sg13g2_buf_16`` in the data path led it
 round a register loop, so the stage ran for over 30 minutes without output. The search now follows
-only buffers, inverters and clock gates, and the stage takes about three minutes. The same build
+only buffers, inverters and clock gates, and the stage takes about a minute. The same build
 moved the ten lone repair buffers of AHB inputs (``hresetn`` and nine ``hwdata`` bits) beside their
 pins, so every switching input now has its buffer at the pin.
 
