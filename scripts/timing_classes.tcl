@@ -138,6 +138,36 @@ foreach class [lsort [dict keys $classes]] {
   puts $file [format "%-32s %9d %8d %10.3f  %s -> %s" $class $count $failing $worst $worst_start $worst_end]
 }
 
+# The banks of a line buffer share their read registers, so each read endpoint above takes the worse
+# bank's class. Paths from each macro's data outputs are counted here as well, bank by bank.
+puts $file "\n# SRAM reads by macro, from its data outputs"
+puts $file [format "%-32s %9s %8s %10s  %s" macro endpoints failing worst_ns "worst path"]
+foreach macro $macro_names {
+  set outputs [get_pins -quiet $macro.u_mem/*DOUT*]
+  if {[llength $outputs] == 0} {
+    error "no data output pins on $macro.u_mem"
+  }
+  set count 0
+  set failing 0
+  set worst 1e9
+  set worst_path ""
+  foreach path [summary_paths -from $outputs] {
+    lassign $path start end slack
+    incr count
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_path "$start -> $end"
+    }
+  }
+  if {$count == 0} {
+    error "no setup path from $macro.u_mem"
+  }
+  puts $file [format "%-32s %9d %8d %10.3f  %s" $macro $count $failing $worst $worst_path]
+}
+
 puts $file "\n# setup slack histogram (ns, lower bound of each 0.1 ns bin; the ends take everything beyond)"
 foreach bin [lsort -integer [dict keys $histogram]] {
   puts $file [format "%6.1f %8d" [expr {$bin * 0.1}] [dict get $histogram $bin]]
