@@ -37,11 +37,11 @@ if {$mode eq "shift"} {
   set hclk_period 20.0
 }
 
-# Synthesis and placement keep the target of release 2.0, and the layout closes the last 0.70 ns from
-# the clock tree on. At 8.00 ns synthesis grew the cell area by 3.3% and took the starting utilization
-# in the frozen core to 53.73%, past the floorplan check's tolerance of 0.16 point (run speed-1).
-# Placement at 8.00 ns moved the units, and the tree over them then came out one level deeper than
-# release 2.0's, 0.34 ns later at the registers (run speed-2), where the top level is balanced to 2.0's.
+# Synthesis, placement and the tree builder keep 8.70 ns, and the layout closes the last 0.70 ns from
+# the clock tree on. Placement at 8.00 ns moved the units, and the tree over them then came out one
+# level deeper (ten against nine, run speed-2). Half of the idle power is the ungated tree (run
+# power-1), so a deeper tree costs power in every blanking cycle. Synthesis at 8.00 ns also grew the
+# cell area by 3.3% (run speed-1).
 set placement [expr {[info exists ::env(SDC_PLACEMENT)] && $::env(SDC_PLACEMENT)}]
 if {$synthesis || $placement} {
   set pix_period 8.70

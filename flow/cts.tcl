@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db [file join $::env(BUILD_DIR) $::env(PREVIOUS) $design.odb]
 
-# The tree builder weighs the data paths, so it is built against release 2.0's target like the placement,
-# and keeps 2.0's shape and clock arrival at the registers. Everything after the tree times 8.00 ns.
+# The tree builder weighs the data paths, so it is built against the placement's 8.70 ns, where the
+# tree comes out shallower and the ungated part draws less idle power. Everything after the tree times 8.00 ns.
 set ::env(SDC_PLACEMENT) 1
 define_corners {*}$timing_corners
 foreach lib $::env(SLOW_LIBS) {

@@ -8,7 +8,7 @@ set core_utilization 53.0
 set outline_aspect 2.0
 set core_margin 10.0
 set site CoreSite
-set plan_min_core {2228 1102}
+set plan_min_core {2298 1102}
 
 # Release 3.0's outline, frozen at its RTL freeze as the first synthesis of the banked line buffers
 # gave it at 53% (releases 2.0 to 2.2 used 2694.24 x 1349.46 um, releases 1.0 to 1.2 2742.72 x 1375.92 um)
