@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. A fourth, of the metal-only fix for release 1.2, read the requirements, the plan, release 1.1's documents, RTL and sign-off configuration and the planned fix, and ran nothing. A fifth, of the base-layer revision for release 2.0, read the requirements, the plan, release 1.2's documents, Makefile and sign-off configuration, the locked limits with the new outline band and the planned job, and ran nothing but a patch tool on a scratch file. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
+The plan was reviewed by readers who had only the requirements and the plan, each looking for one kind of fault. A second review read the plan and the requirements again and added five cases. A third review, of the spare-cell revision for release 1.1, read the requirements, the plan, release 1.0's documents and the planned spare-cell job, and ran nothing. A fourth, of the metal-only fix for release 1.2, read the requirements, the plan, release 1.1's documents, RTL and sign-off configuration and the planned fix, and ran nothing. A fifth, of the base-layer revision for release 2.0, read the requirements, the plan, release 1.2's documents, Makefile and sign-off configuration, the locked limits with the new outline band and the planned job, and ran nothing but a patch tool on a scratch file. The reviews of the 125 MHz grade, of release 2.2's power recovery and of release 3.0's line buffers in banks say at the head of their own sections what they read, and the last of them ran nothing but a decode of the locked cases' stimulus. Every case below held for the plan or the revision and has been fixed in it. The last column names the bench run (``tb/hdr_merge_tb.sv``, by its ``+test`` name) or the flow run that covers it.
 
 First review
 ------------
@@ -402,3 +402,43 @@ The review of the power recovery read the requirements, release 2.1's documents,
      - serious
      - An RTL change needs 27 of 30 and 16 of 20. The analysis times of every survivor at 8.00 and 8.70 ns showed mutant 15 cut off whatever the period or load, so the score stood at 26 and release 2.2 changes no RTL. Release-6's ``make signoff`` then proved mutant 15 (27 of 30) and its ``--release`` run on the same build did not (26 of 30): the verdict follows the run's surroundings, not the design.
      - mutants-1, the mutant check of the release run
+
+Line buffers in banks (release 3.0)
+-----------------------------------
+
+The review of the banked line buffers read the requirements, the plan with its release 3.0 section, release 2.2's documents, bench notes and case generator, the tree stage and timing-class scripts, the floorplan script and check, the locked limits with the new die band, and the planned job. It decoded the locked cases' stimulus and ran nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - A split of the banks at beat 256 or 240 leaves bank 1 of each pair unread by every run, because the locked cases read LG and OV rows of at most 128 beats (the workload frame is 16 rows of 128 beats). All twelve runs then pass with bank 1's read path broken, and every mutant on bank 1's select survives.
+     - serious
+     - Even beats in bank 0 and odd beats in bank 1, so every row of two or more beats reads both banks.
+     - banks-1 (the mutant draw put changed-line mutant 9 on a bank address, set aside by sign-off's rule, and 110 on a bank enable, caught by ``led``; coverage passed)
+   * - R27
+     - The bench is locked at its limit of twelve runs. Logic on the changed lines that saves only power, such as registers that hold a disabled bank's pins or a stuck enable that adds an unused read, changes nothing at the ports and would survive with no test to add.
+     - serious
+     - A bank is enabled only on its own accesses and no register holds its pins. The registered bank enable drives both the macro enable and the read select, so a bank enabled out of turn shows at the ports.
+     - banks-1 (two mutant runs, each 27 of 30 and 16 of 20 with the same draw and verdicts, and every survivor, 10, 21, 23, 92, 99, 100 and 104, one of release 2.2's)
+   * - R28
+     - The tree stage's tap search followed each macro's read data only through buffers and inverters and stopped with an error when it found no read register behind the bank select. The timing-class script named eight macros.
+     - serious
+     - The search follows up to three gates of a bank select (``sram_select_depth`` in the settings), and the timing classes name the ten macros.
+     - banks-2 and banks-3 (the trials' tree stages found the read registers of all ten macros, and the same search on release 2.2's netlist gave release-6's taps and tree-stage DEF), banks-3 (timing classes of the first full pass, each bank's reads counted apart)
+   * - R29
+     - A tree built at 8.00 ns had ten levels where release 2.0's had nine, and a later mean arrival (run speed-2, 2.424 against 2.080 ns). Half of the idle power is the ungated tree (run power-1), and the idle target is 20 uW below release 2.2's 2.29 mW.
+     - serious
+     - Synthesis, placement and the tree builder keep 8.70 ns, and the constraints now give the tree's depth and idle power as the reason. Every attempt reports the ungated tree's levels and buffers against release 2.2's.
+     - banks-2, banks-3
+   * - R30
+     - A bar for the trial of setup within 5% of the period (-0.40 ns), with hold not judged, would accept a trial that the flow refuses to route, since detailed routing starts only with setup and hold at global route within -0.10 ns.
+     - serious
+     - The trial is judged at the flow's floor, setup and hold at both aged corners, with no overflow. Banks-2 failed on 26 tracks of overflow and banks-3 passed.
+     - banks-2, banks-3

@@ -3,6 +3,20 @@ Integration notes
 
 These notes are for the team that places ``hdr_merge`` on the logic die. The behaviour at the ports and registers is in the interface document, and the reasons behind the numbers below are in the specification.
 
+Release 3.0
+-----------
+
+Release 3.0 is a base-layer revision and a new integration, not a drop-in for release 2.2. Each line buffer is now a pair of 256 x 48 macros, so the block holds ten SRAMs:
+
+- ``u_lb_hg.u_bank_0``, ``u_lb_hg.u_bank_1``, ``u_lb_lg.u_bank_0`` and ``u_lb_lg.u_bank_1``, single-port 256 x 48
+- ``u_fb_lg`` and ``u_fb_ov``, single-port 512 x 64
+- ``u_wb_0`` and ``u_wb_1``, two-port 512 x 32
+- ``u_rt_0`` and ``u_rt_1``, single-port 256 x 32
+
+The die is 2684.16 x 1345.68 um (core 2664.00 x 1323.00 um, with the same 10.08 um and 11.34 um margins), where release 2.2's is 2694.24 x 1349.46 um. The origin stays at the south-west corner, so the north edge comes down by 3.78 um and the east edge moves 10.08 um west. The pins keep their names, edges, layers and order, but they move along their edges. In release 3.0's floorplan the readout bus spreads between the two line-buffer pairs over x 646.9 to 1132.8 um, the merged output between the weight buffers over x 995.6 to 1481.8 um, and the west pins below ``u_lb_hg.u_bank_1`` over y 51.3 to 889.9 um. The committed pin order file of release 3.0's first full pass will give every pin's place. Clock arrivals and port budgets are given anew for release 3.0, and until its figures replace them the table of arrivals under Clocks is release 2.2's, as are the other measured figures in these notes.
+
+The drop-in check against releases 2.0 and 2.1 applies to release 2.2 only and stays at 2.2's commit (1930b57, tag v2.2). A metal-only fix of release 2.2 is made from that commit too, with 2.2's own fix stage.
+
 Placement on the die
 --------------------
 
@@ -115,7 +129,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Releases 2.1 and 2.2 have 2.0's placement, and their chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The eight SRAMs are outside the chains and stay still during shift. The chain lengths are those of release 2.0 (run signoff-2). Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops.
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Releases 2.1 and 2.2 have 2.0's placement, and their chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The ten SRAMs are outside the chains and stay still during shift. The chain lengths in the table are those of release 2.0 (run signoff-2), which releases 2.1 and 2.2 keep. Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops. Release 3.0's first build has 6,251 flops in the chains, seven chains of 814 and one of 553 (run banks-1).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +194,7 @@ A fix is asked for as a change to the RTL, with the failing test, report or revi
 Masks to make
 ~~~~~~~~~~~~~
 
-Release 2.0 is a base-layer revision with a new outline, so every mask is new. Release 2.1 has 2.0's placement but its own clock taps and routing, so its base layers differ from 2.0's too and it is a mask set of its own. Release 2.2 moves the SRAM clock gates and resizes tree buffers, so its base layers differ from 2.1's and it is a mask set of its own as well. A metal-only order on 2.2 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged.
+Release 2.0 is a base-layer revision with a new outline, so every mask is new. Release 2.1 has 2.0's placement but its own clock taps and routing, so its base layers differ from 2.0's too and it is a mask set of its own. Release 2.2 moves the SRAM clock gates and resizes tree buffers, so its base layers differ from 2.1's and it is a mask set of its own as well. A metal-only order on 2.2 reuses every layer below Metal1 and the masks that ``make masks`` reports as unchanged. Release 3.0 has new macros and a new outline, so every mask is new again.
 
 Power grid and IR drop
 ----------------------
@@ -226,12 +240,12 @@ No metal fill is drawn in the block, only filler cells in the rows, so the kit's
      - 5.7%
      - 25% to 70%
 
-The chip's fill may go anywhere inside the block at the kit's fill spacing from the block's own shapes, on Metal1 to Metal5 and on both top metals between the supply straps. Over the eight SRAMs, Metal1 to Metal4 are left to the macros and take no fill.
+The chip's fill may go anywhere inside the block at the kit's fill spacing from the block's own shapes, on Metal1 to Metal5 and on both top metals between the supply straps. Over the ten SRAMs, Metal1 to Metal4 are left to the macros and take no fill.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/hdr_merge/views/``, and ``make views_check`` reads each of them back once: the timer reads every Liberty under a top built from the LEF pins and both SDC files with the netlist and SPEF, OpenROAD reads the LEF, KLayout opens the GDS and finds the top cell and the three SRAM cells, and the pin order file is matched against the LEF's pins. The power reports are not read by any tool, and no parent floorplan has been built with the views.
+``make views`` writes the views of the routed block into ``build/hdr_merge/views/``, and ``make views_check`` reads each of them back once: the timer reads every Liberty under a top built from the LEF pins and both SDC files with the netlist and SPEF, OpenROAD reads the LEF, KLayout opens the GDS and finds the top cell and the four SRAM cells, and the pin order file is matched against the LEF's pins. The power reports are not read by any tool, and no parent floorplan has been built with the views.
 
 .. list-table::
    :header-rows: 1

@@ -229,7 +229,7 @@ Status returns to ``hclk`` through a snapshot handshake that runs continuously: 
 Resets
 ------
 
-``pix_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``pix_clk``. It clears the pixel pipeline, the row state, the frame count, the active table index (table 0), the fitter accumulators, the solver, both table valid flags, the sticky bits and the shadow's loaded flag. The shadow keeps its values but is marked unloaded, the output goes idle (``px_valid`` low) at once, and beats are discarded until the reload and the next ``rd_sof``. The ``hclk`` side keeps working: registers keep their values, and an UPDATE that was in flight completes when the pixel side returns, as its reload. The line buffers, weight buffers, banks and tables are SRAMs and are not cleared, except the banks, which the fitter clears after reset.
+``pix_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``pix_clk``. It clears the pixel pipeline, the row state, the frame count, the active table index (table 0), the fitter accumulators, the solver, both table valid flags, the sticky bits and the shadow's loaded flag. The shadow keeps its values but is marked unloaded, the output goes idle (``px_valid`` low) at once, and beats are discarded until the reload and the next ``rd_sof``. The ``hclk`` side keeps working: registers keep their values, and an UPDATE that was in flight completes when the pixel side returns, as its reload. The line buffers, weight buffers, fitter banks and tables are SRAMs and are not cleared, except the fitter banks, which the fitter clears after reset.
 
 ``hresetn`` is synchronous to ``hclk`` by the AMBA convention and resets the ``hclk`` domain directly, with no synchronizer. The flops whose values reach ``hrdata``, ``hreadyout`` or ``hresp`` take it as a synchronous reset, so no path runs from the reset pin through a clear to an output, and the synchronizers take it as an asynchronous reset whose release is timed as recovery and removal. ``hclk`` must run while ``hresetn`` is low. The reset clears ``req`` at its first ``hclk`` edge, and the configuration fields two ``hclk`` cycles later, which is longer than the pixel side takes to see ``req`` fall. The fields stay at their reset values until two cycles after ``hresetn`` is released, and a transfer whose data phase falls in that window is held with wait states until it ends, so the first write after reset is stored. The pixel side keeps merging on its shadow throughout. After a reset of either side alone the four-phase levels return to idle, and a handshake that was in flight either completes or is repeated.
 
@@ -260,7 +260,7 @@ The pipeline below counts edges from the edge that samples an OV beat (edge 0).
    * - 2
      - line buffers read (or written)
    * - 3
-     - line-buffer read data registered beside the macro, OV delayed
+     - line-buffer read data registered beside the macros behind the bank select, OV delayed
    * - 4
      - black levels subtracted, saturation flags, lane gains
    * - 5
@@ -280,6 +280,86 @@ The pipeline below counts edges from the edge that samples an OV beat (edge 0).
 
 The line buffers hold raw codes and are written from registers at the same stage as the OV read, so a write and a read never meet on one macro even when reads come back to back. The two weight buffers (512 x 32, two-port) hold the raw weights of rows r-1 and r-2 as four 8-bit codes per column and swap roles every row.
 
+Line buffers
+------------
+
+From release 3.0 each line buffer (``u_lb_hg``, ``u_lb_lg``) is a ``line_buffer`` of two single-port 256 x 48 banks, ``u_bank_0`` and ``u_bank_1``, where releases 1.0 to 2.2 had one 512 x 64 macro. A word holds one beat, its four raw 12-bit codes with sample k in bits 12k+11:12k. The 512 x 64 macro stored each code in 16 bits, so 16 bits of every word were zeros. Even beats of a read go to bank 0 and odd beats to bank 1. The bank is bit 0 of the beat number n (counted from ``rd_sol``), and the macro address is the eight bits above it, n[8:1]. Beat 301 of a read, for example, is word 150 of bank 1. The two banks hold 512 beats, the longest read.
+
+The two banks of a line buffer share the address, write data and write strobe from the stage-1 registers. Each bank is enabled only for its own accesses. Its enable is the line buffer's registered access enable ANDed with the beat's parity (bank 0 when n[0] is low, bank 1 when it is high), so every write and every read goes to one bank and the other bank's clock gate stays shut. The address and data pins of the shut bank follow the shared bus. The kit's Liberty view ``RM_IHPSG13_1P_256x48_c2_bm_bist`` at ``typ_1p20V_25C`` gives a data pin of a disabled macro 0.17 pJ for a rise and 0.07 pJ for a fall, under 1% of a read (37.8 pJ) for each pin that toggles. Holding each bank's 56 address and data pins between its accesses would take 2 x 2 x 56 = 224 scan flops, about 14,200 um2 at 63.5 um2 each, and clock power of their own, so the pins are not held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bank 0
+     - bank 1
+   * - macro enable (``lb_hg_bank_enable``, ``lb_lg_bank_enable``)
+     - access enable and not n[0]
+     - access enable and n[0]
+   * - address
+     - n[8:1]
+     - n[8:1]
+   * - read select (``lb_hg_select``, ``lb_lg_select``)
+     - bank 0's enable, registered at edge 2
+     - bank 1's enable, registered at edge 2
+
+The read data of both banks meet in an AND-OR in front of the read register (``beat_hg_raw``, ``beat_lg_raw``). The select is the bank enable, registered on the sequencer's stage-2 gated clock at edge 2, the edge at which the bank is read, so at edge 3 the read register takes the bank that was read. Because the select and the macro enable are the same signal, a bank enabled out of turn ORs its word into the read and corrupts the merged pixels at the ports, where the bench sees it, instead of costing power alone. Every other SRAM output is registered with no logic in front (see Floorplan and clocking). The line buffers can take the AND-OR because the 256 x 48 read is 1.16 ns shorter than the 512 x 64 read at the slow corner (5.26 ns against 6.42 ns at the smallest slew and load of the kit's tables). No stage is added, and the merge latency stays exactly 11 cycles.
+
+The banks are interleaved, not split at a high beat address, because of the rows that the locked bench reads. Its cases read rows of at most 128 beats (the workload frame is 16 rows of 128 beats), so a split at beat 256 would leave bank 1 of each pair unread by every run, and a broken read path in that bank would pass all twelve runs. With even and odd beats apart, every row of two or more beats uses both banks. A full 1920-pixel row of 480 beats puts 240 in each.
+
+Line-buffer power
+~~~~~~~~~~~~~~~~~
+
+``u_lb_hg`` is written on every accepted HG beat and read on every accepted OV beat, and ``u_lb_lg`` likewise with the LG beats (the stage-1 access enables are the HG or LG beat and the OV beat, the write strobe the HG or LG beat alone). With the three reads of a row equally long, as in the workload, every beat is written once and read once in each line buffer. Banking sends each access to one bank, so the number of accesses stays the same and only the energy per access falls. Run power-1 found the two line buffers taking 7.39 mW of the 9.25 mW of SRAM power at full load. That breakdown is release 2.1's, which release 2.2 did not change, and release 2.2 takes 29.10 mW in all at full load.
+
+.. list-table:: Kit figures at ``typ_1p20V_25C``
+   :header-rows: 1
+
+   * - figure
+     - 512 x 64
+     - 256 x 48
+     - change
+   * - write energy
+     - 80.0 pJ
+     - 48.4 pJ
+     - 31.6 pJ less (39%)
+   * - read energy
+     - 68.9 pJ
+     - 37.8 pJ
+     - 31.1 pJ less (45%)
+   * - one write and one read
+     - 148.9 pJ
+     - 86.3 pJ
+     - 62.6 pJ less (42%)
+   * - leakage per macro
+     - 396.0 nW
+     - 148.5 nW
+     - 99.0 nW less per line buffer (two banks)
+   * - size
+     - 784.5 x 191.3 um (150,102 um2)
+     - 596.5 x 118.8 um (70,850 um2)
+     - 8,403 um2 less per line buffer
+
+At the same number of accesses the two line buffers take about 7.39 x 86.3 / 148.9 = 4.28 mW, 3.11 mW less. With the other macros and the standard cells as in release 2.2, the SRAMs take about 9.25 - 3.11 = 6.14 mW and the block about 29.10 - 3.11 = 25.99 mW in all at full load, 0.91 mW under the target. These are estimates from the kit's typical figures. They count access energy alone and leave out the toggles on a shut bank's pins, the bank select and the change in the standard cells that a new layout brings, and ``make power`` on the routed layout of release 3.0 replaces them. The first trial at global route, on the router's estimated parasitics, read 3.06 mW for the four banks, 4.33 mW (59%) under release 2.2's line buffers, more than the access energies give, and the cause was not looked into (run banks-2). In the same Liberty view and in ``RM_IHPSG13_1P_512x64_c2_bm_bist`` at ``typ_1p20V_25C`` the four 256 x 48 macros leak 594 nW together against 792 nW for the two 512 x 64 macros, 0.20 uW less, so the SRAMs' idle power does not rise. The macros of both line buffers take 283,400 um2, 16,805 um2 less than the two 512 x 64 macros.
+
+Release 3.0's power targets are at the typical corner, standard cells and SRAMs given apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 2.2
+   * - full-load power, in all
+     - at most 26.9 mW
+     - 29.10 mW (19.84 mW of standard cells, 9.25 mW of SRAMs)
+   * - idle standard-cell power
+     - at most 2.27 mW, with the SRAMs' idle power not above release 2.2's
+     - 2.29 mW, SRAMs 0.002 mW
+   * - idle against full load
+     - idle standard-cell power at most 15% of full-load standard-cell power
+     - 11.6%
+
 Size
 ----
 
@@ -290,22 +370,115 @@ The planned size is the measured one. At the first RTL freeze the block synthesi
 RTL freeze
 ----------
 
-Release 2.0's RTL is ``rtl/`` as of release 1.2 (commit 2bad7b4, whose last change to ``rtl/`` is f287a9a). The outline is fixed with it at a die of 2694.24 x 1349.46 um and a core of 2674.08 x 1326.78 um (5,571 sites by 351 rows), which that netlist gives at 53.00% utilization at the start of placement. The flow takes the outline from its settings, and the floorplan check fails on any other. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test. Before the next base-layer order it is made as a metal-only fix on 2.0's routed database (see Spare cells).
+Release 3.0's RTL is that of commit 58e0a49, which put the line buffers in banks, and no later commit changes ``rtl/``. The outline is frozen with it at a die of 2684.16 x 1345.68 um and a core of 2664.00 x 1323.00 um (5,550 sites by 350 rows), which that netlist gives at 52.95% at the start of placement. The die is 2684.16 x 1345.68 = 3,612,020 um2, inside the specification's die-area band of 3,590,000 to 3,625,000 um2. Release 2.2's die is 2694.24 x 1349.46 = 3,635,769 um2, so release 3.0's is 23,749 um2 (0.65%) smaller, with a core 21 sites narrower and one row lower. The flow takes the outline from its settings, and the floorplan check fails on any other. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test. Release 2.2 stays buildable from its own commit (1930b57, tag v2.2), which keeps its metal-only fix stage, and a fix of 2.2 is made there.
+
+Release 2.0's RTL was ``rtl/`` as of release 1.2 (commit 2bad7b4, whose last change to ``rtl/`` is f287a9a), and releases 2.1 and 2.2 kept it. Its outline was fixed at a die of 2694.24 x 1349.46 um and a core of 2674.08 x 1326.78 um (5,571 sites by 351 rows), which that netlist gave at 53.00% utilization at the start of placement. Until release 3.0 a change to ``rtl/`` was made as a metal-only fix on the routed database of the release (see Spare cells).
 
 Releases 1.0 to 1.2 used a die of 2742.72 x 1375.92 um, frozen at the first RTL freeze (commit ff9daca) at 52.92%. Register-level clock gating later took about 9,800 cells out of that netlist, and the starting utilization fell to 51.01%. Release 2.0 sizes the outline again for its own netlist.
 
 Floorplan and clocking
 ----------------------
 
-The outline is a 2:1 rectangle sized from the measured area. The eight SRAMs take 1.00 mm2 (four 784.5 x 191.3 um single-port 512 x 64, two 685.5 x 219.8 um two-port 512 x 32 and two 416.6 x 118.8 um single-port 256 x 32). Standard cells count with their scan twins, since every flop becomes a scan flop after the floorplan and a scan flop is about 16 um2 larger. The core is the sum of both over the starting utilization of 53%, and the die adds a 10 um margin on every side. The core is then rounded to the nearest whole row (3.78 um) and site (0.48 um). One row moves the utilization by about 0.15 point and one site by about 0.01, so the floorplan check holds the starting utilization to 53% within one row and one site of the core (0.16 point on release 2.0).
+The outline is a 2:1 rectangle sized from the measured area. Release 3.0's ten SRAMs take 983,882 um2 (four 596.5 x 118.8 um single-port 256 x 48, two 784.5 x 191.3 um single-port 512 x 64, two 685.5 x 219.8 um two-port 512 x 32 and two 416.6 x 118.8 um single-port 256 x 32), where release 2.2's eight took 1,000,687 um2 with four 512 x 64. Standard cells count with their scan twins, since every flop becomes a scan flop after the floorplan and a scan flop is about 16 um2 larger. The core is the sum of both over the starting utilization of 53%, and the die adds a 10 um margin on every side. The core is then rounded to the nearest whole row (3.78 um) and site (0.48 um). One row moves the utilization by about 0.15 point and one site by about 0.01, so the floorplan check holds the starting utilization to 53% within one row and one site of the core (0.16 point on release 2.0).
 
-The macros sit where their data go. ``u_lb_hg`` and ``u_lb_lg`` are in the north row beside the readout pins, and ``u_rt_0`` at the north-east corner. ``u_wb_0``, ``u_wb_1`` and ``u_rt_1`` are in the south row, near the merged output. The two fitter banks stack in the east column, ``u_fb_lg`` facing down and ``u_fb_ov`` facing up across their own channel. Every SRAM has its pins on one edge, so the north row and ``u_fb_lg`` are placed N and the south row and ``u_fb_ov`` FS, and every pin edge faces logic. A macro keeps 40 um clear on its closed edges, and each pin edge faces a channel of at least 100 um. The rd and px channels between the row macros are at least 120 um wide. The east column needs 40 + 220 + 100 + 191 + 100 + 191 + 100 + 191 + 40 = 1173 um of core height and the north row 40 + 784.5 + 120 + 784.5 + 50 + 417 + 40 = 2236 um of width, so the arrangement needs a core of at least about 2240 x 1180 um. Release 2.0's netlist needs 0.789 mm2 of standard cells with their scan twins and 1.001 mm2 of macros, which gives a die of 2694.2 x 1349.5 um and a core of 2674.1 x 1326.8 um. The arrangement fits, the east column's three pin channels get 151 um each, and the spare width goes to the rd and px channels (about 558 um each). Against releases 1.0 to 1.2 the core loses 136,000 um2, 5.1% of its area outside the macros, and the standard cells fill that area to 34.5% at the start of placement, where they filled 32.7%.
+The macros sit where their data go. The line buffers are in the north row under the readout pins, and ``u_rt_0`` at the north-east corner. ``u_wb_0``, ``u_wb_1`` and ``u_rt_1`` are in the south row, near the merged output. The two fitter banks stack in the east column, ``u_fb_lg`` facing down and ``u_fb_ov`` facing up across their own channel. Every SRAM has its pins on one edge, so a macro whose pins face south is placed N and one whose pins face north FS, and every pin edge faces logic. A macro keeps 40 um clear on its closed edges, and each pin edge faces a channel of at least 100 um. The rd and px channels between the row macros are at least 120 um wide.
 
-A register-to-register stage at the aged slow corner has (8.00 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.18 ns of fresh-slow delay, about 6.1 ns after clock OCV (6.8 ns at release 2.0's 8.70 ns). Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered with no logic in front, close to its pins, and the clock tree gives each SRAM a lead (below). The readout inputs leave 8.00 - 3.5 - 0.26 = 4.24 ns from pin to port flop, and the merged outputs 8.00 - 3.9 - 0.26 = 3.84 ns from the mean clock arrival to the pin. Both are 0.70 ns less than at 8.70 ns, because the two port delays are absolute. The AHB-Lite budgets are on ``hclk`` and do not move, and the functional-mode scan ports keep 25% of the period, so they shrink with it.
+Four 256 x 48 banks side by side in the north row would need 40 + 4 x 596.5 + 120 + 50 + 416.6 + 40 = 3052.6 um of width with ``u_rt_0`` beside them, more than any core near the measured area (2664 um in release 3.0). So each line buffer's two banks face each other across a pin channel of their own, as the fitter banks do. Bank 0 is placed N at the top of the core and bank 1 FS right below it. The pair channel is 120 um plus one row, because bank 0 can snap down by up to a row when the macros go onto the row grid, and the floorplan check holds it to 120 um (123.1 um as placed). The HG pair takes the north-west corner, and the LG pair stands a data channel (120 um) west of the fitter column, because its lower bank reaches down beside the top of ``u_fb_lg`` and the wires from the north-east corner to the fitter logic pass between them. The north row then needs 40 + 596.5 + 120 + 596.5 + 120 + 784.5 + 40 = 2297.5 um of width, and the east column 40 + 219.8 + 100 + 191.3 + 100 + 191.3 + 100 + 118.8 + 40 = 1101.2 um of height (``u_wb_1``, ``u_fb_ov``, ``u_fb_lg`` and ``u_rt_0`` from the south, with a pin channel between each two). The south row (40 + 685.5 + 120 + 685.5 + 50 + 416.6 + 40 = 2037.6 um) and a line-buffer pair (40 + 118.8 + 123.8 + 118.8 + 40 = 441.4 um tall) fit within those, so the arrangement needs a core of at least about 2300 x 1105 um.
 
-``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. Release 2.1 runs ``pix_clk`` at 8.00 ns on release 2.0's netlist and placement, and both are made at release 2.0's target of 8.70 ns. At 8.00 ns synthesis grew the cell area by 3.3%, past the floorplan check's tolerance, and placement moved the units so that the tree builder put one more buffer level in front of the root gates, and the mean arrival at the registers came out at 2.424 ns against 2.080 ns at the aged slow corner (runs speed-1 and speed-2). The tree builder also weighs the data paths, so it too works against 8.70 ns and builds release 2.0's tree, and repair closes 8.00 ns from the tree on.
+.. list-table:: Memories of release 3.0
+   :header-rows: 1
 
-SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and moves each gate up its own branch, to the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The gate sits at that net's load nearest its old place, and a buffer of its own behind it (``sram_clock_tap_N``) drives the long wire to the macro, so the buffer and the wire stop whenever the macro is idle. The gate's enable runs the longer way to it, and the gate's delay is counted in the lead. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. The tree builder uses its largest buffer on many short nets high in the tree, so the flow then tries each such buffer one size smaller and keeps the smaller size where the clock's mean arrival at the registers moves by at most 2 ps, within 8 ps in all for ``pix_clk`` and 20 ps for ``hclk`` at the tree stage's estimate, which sign-off's extraction reads about three times larger. The ungated part of the tree runs in every idle cycle, and these buffers took a large share of the idle power. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
+   * - instance
+     - macro
+     - words x bits
+     - size (um)
+     - orientation
+     - lower-left corner (um)
+     - where
+   * - ``u_lb_hg.u_bank_0``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 256 x 48
+     - 596.5 x 118.8
+     - N
+     - 50.40, 1171.80
+     - north-west corner
+   * - ``u_lb_hg.u_bank_1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 256 x 48
+     - 596.5 x 118.8
+     - FS
+     - 50.40, 929.88
+     - below HG bank 0, across the pair channel
+   * - ``u_lb_lg.u_bank_0``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 256 x 48
+     - 596.5 x 118.8
+     - N
+     - 1132.80, 1171.80
+     - north row, west of the fitter column
+   * - ``u_lb_lg.u_bank_1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 256 x 48
+     - 596.5 x 118.8
+     - FS
+     - 1132.80, 929.88
+     - below LG bank 0, across the pair channel
+   * - ``u_rt_0``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 256 x 32
+     - 416.6 x 118.8
+     - N
+     - 2217.12, 1171.80
+     - north-east corner
+   * - ``u_fb_lg``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512 x 64
+     - 784.5 x 191.3
+     - N
+     - 1849.44, 808.92
+     - east column, upper
+   * - ``u_fb_ov``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512 x 64
+     - 784.5 x 191.3
+     - FS
+     - 1849.44, 446.04
+     - east column, lower
+   * - ``u_wb_0``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 32, two-port
+     - 685.5 x 219.8
+     - FS
+     - 310.08, 52.92
+     - south row, west of the px channel
+   * - ``u_wb_1``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 32, two-port
+     - 685.5 x 219.8
+     - FS
+     - 1481.76, 52.92
+     - south row, east of the px channel
+   * - ``u_rt_1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 256 x 32
+     - 416.6 x 118.8
+     - FS
+     - 2217.12, 52.92
+     - south-east corner
+
+Release 3.0's first synthesis (run banks-1) has 55,592 cells, 791,617 um2 of standard cells (6,251 flops, whose scan twins add 90,735 um2) and 983,882 um2 of macros, 1,866,234 um2 in all. At 53% this gives a die of 2684.16 x 1345.68 um (3,612,020 um2) and a core of 2664.00 x 1323.00 um (5,550 sites by 350 rows, with margins of 10.08 and 11.34 um), at 52.95% at the start of placement. The arrangement fits. The 2664.00 - 2297.5 = 366.5 um of spare width goes to the rd channel between the pairs (486.6 um), and the px channel between the weight buffers is made as wide. The 1323.00 - 1101.2 = 221.8 um of spare height goes evenly to the east column's three pin channels, 173.9 um each. The macros snap to the site and row grid toward the middle of the core, which gives the places in the table, and the readout pins spread between the HG pair and the LG pair, over x 646.9 to 1132.8 um.
+
+The first floorplan of release 3.0 (run banks-1) placed the LG pair 50 um west of the fitter column, the side gap of the row macros, with rd and px channels of 556.6 um, north pins over x 646.9 to 1202.9 um and the same outline. Global route then overflowed by 26 tracks in the 72 um long slot between the LG pair's lower bank and the top of ``u_fb_lg`` (run banks-2), and the wider gap takes 70 um from the rd and px channels.
+
+Releases 2.0 to 2.2 had one 512 x 64 macro for each line buffer in the north row, with ``u_lb_lg`` above the fitter column. Their north row needed 40 + 784.5 + 120 + 784.5 + 50 + 417 + 40 = 2236 um, their east column 40 + 220 + 100 + 191 + 100 + 191 + 100 + 191 + 40 = 1173 um, and release 2.0's netlist gave a die of 2694.24 x 1349.46 um.
+
+A register-to-register stage at the aged slow corner has (8.00 - 0.26 uncertainty - 0.35 setup - 0.51 clock to output) / 1.113 = 6.18 ns of fresh-slow delay, about 6.1 ns after clock OCV (6.8 ns at release 2.0's 8.70 ns). Paths that leave a unit aim at 6.0 ns of logic, because a 1 mm hop costs 0.4 to 0.6 ns at the slow corner. SRAM read access at the slow corner is 6.42 to 6.86 ns, 7.14 to 7.64 ns under the aged derate, so every SRAM output is registered close to its pins with no logic in front, except the line buffers' bank select (see Line buffers), and the clock tree gives each SRAM a lead (below). The readout inputs leave 8.00 - 3.5 - 0.26 = 4.24 ns from pin to port flop, and the merged outputs 8.00 - 3.9 - 0.26 = 3.84 ns from the mean clock arrival to the pin. Both are 0.70 ns less than at 8.70 ns, because the two port delays are absolute. The AHB-Lite budgets are on ``hclk`` and do not move, and the functional-mode scan ports keep 25% of the period, so they shrink with it.
+
+``pix_clk`` enters on the west and runs east on a Metal4 and Metal5 trunk at twice minimum width and spacing to the root clock gates of the units, with leaf trees below them. Synthesis, placement and the tree builder work against 8.70 ns, and repair closes 8.00 ns from the tree on. At 8.00 ns synthesis grew the cell area by 3.3%, and placement moved the units so that the tree builder put one more buffer level in front of the root gates (runs speed-1 and speed-2). Half of the idle power is the ungated tree (run power-1), so a deeper tree costs power in every blanking cycle. Release 3.0's tree, built at 8.70 ns on its own placement, still has 9 to 11 levels against 2.2's 7 to 9, and its mean arrival at the aged slow corner is 0.53 ns later than 2.2's at global route (run banks-3). Release 3.0 is a new integration, so its arrivals are given to the top level anew.
+
+SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and moves each gate up its own branch, to the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The gate sits at that net's load nearest its old place, and a buffer of its own behind it (``sram_clock_tap_N``) drives the long wire to the macro, so the buffer and the wire stop whenever the macro is idle. The gate's enable runs the longer way to it, and the gate's delay is counted in the lead. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. The tree builder uses its largest buffer on many short nets high in the tree, so the flow then tries each such buffer one size smaller and keeps the smaller size where the clock's mean arrival at the registers moves by at most 2 ps, within 30 ps in all for ``pix_clk`` (8 ps in release 2.2, which had to stay a drop-in) and 20 ps for ``hclk`` at the tree stage's estimate, which sign-off's extraction reads about three times larger. The ungated part of the tree runs in every idle cycle, and these buffers took a large share of the idle power. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
+
+Every input that switches has a buffer beside its pin. The port-buffer step skips an input that already drives a single repair buffer, which timing-driven placement can leave hundreds of microns inside the block, so the tree stage moves each such buffer beside its pin. In release 2.2 ten AHB inputs kept such a buffer 560 to 790 um away, and their views read the inputs' hold up to 13 ps optimistic (run power-4).
 
 Spare cells
 -----------
