@@ -1,60 +1,76 @@
 # Darkhan-HDR: HDR merge engine
 
-`hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 125 MHz pixel clock (release 2.2; the same layout serves the 115 MHz product). Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with eight SRAMs, an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
+`hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 125 MHz pixel clock (the same layout serves the 115 MHz product). Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with ten SRAMs (release 3.0; eight in release 2.2), an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, release 2.2](runs/hdr_merge_routed.png)
+![Routed layout, release 3.0 first full pass](runs/banks-3_routed.png)
 
-The picture is the routed layout of release 2.2 (run release-6), drawn by `flow/picture.tcl`: the line buffers in the north row under the readout pins, the weight buffers in the south row above the output pins, the two fitter banks facing each other in the east column, and the ratio tables in the east corners. [runs/hdr_merge_units.png](runs/hdr_merge_units.png) shows the placement of the same layout coloured by unit, with the 69 banks of spare cells in blue.
+The picture is the routed layout of release 3.0's first full pass (run banks-3, the build of commit 3170d6a), drawn by `flow/picture.tcl`. Each line buffer is a pair of 256x48 banks facing each other in the north (the HG pair in the north-west corner, the LG pair west of the fitter column), the weight buffers are in the south row above the output pins, the two fitter banks face each other in the east column, and the ratio tables sit in the east corners. [runs/banks-3_units.png](runs/banks-3_units.png) shows the placement of the same layout coloured by unit, with the spare banks in blue. Release 2.2's layout is in [runs/hdr_merge_routed.png](runs/hdr_merge_routed.png) and [runs/hdr_merge_units.png](runs/hdr_merge_units.png).
 
 ## Targets and results
 
-Figures come from run release-6, the whole sign-off of release 2.2's layout at the 125 MHz pixel clock from a clean clone, which gave SIGNOFF PASS on the build of commit 84ab236 (whose tree is that of 68ce07e; the commits after it change no input of the build). They are in [runs/](runs/runs.csv), and sign-off's own figures in `runs/signoff.csv`. The record [runs/2026-12-22-release-6.rst](runs/2026-12-22-release-6.rst) gives each figure against release 2.1 and where each figure that moved went. Power targets are at the typical corner on the routed netlist with extracted parasitics (`make power`), standard cells and SRAMs apart.
+The 3.0 column comes from run banks-3: the build of commit 3170d6a taken through detailed routing, the GDS and the views, and `signoff run` in full on it with an output folder of its own. A clean clone of commit 8280bab rebuilt the same final DEF and GDS byte for byte. The 2.2 column is release 2.2's release run (release-6). Figures are in [runs/](runs/runs.csv), sign-off's own figures in `runs/signoff.csv`, and the record [runs/2026-12-22-banks-3.rst](runs/2026-12-22-banks-3.rst) gives every check's state. Power is at the typical corner on the routed netlist with extracted parasitics (`make power`), standard cells and SRAMs apart.
 
-| target | limit | measured | run |
+| target | limit | 3.0, first full pass (banks-3) | 2.2 (release-6) |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113 | worst slack +0.163 ns (func, `slow_1p08V_125C_aged`), TNS 0 | release-6 |
-| the same layout at 8.70 ns (115 MHz) | 8.70 ns, as above | worst slack +0.863 ns (func, `slow_1p08V_125C_aged`), hold as at 8.00 ns, all twelve bench runs pass on the final netlist | grade-115-2 |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty; for 2.2 at most 10 ps below 2.1's | worst slack +0.080 ns (func, `fast_1p32V_m40C_aged`; 2.1: +0.062), shift +0.081 ns (2.1: +0.066), TNS 0 | release-6 |
-| full-load power, in all | at most 26.9 mW (release 2.0's at 8.70 ns) | **29.10 mW: 19.84 mW of standard cells and 9.25 mW of SRAMs** (2.1: 29.34, 20.09 and 9.25); not met | release-6, `make power` |
-| idle standard-cell power | at most 2.27 mW (release 2.0's), and at most 15% of full load | **2.29 mW** (2.1: 2.60), not met; 11.6% of full load; SRAM idle 0.002 mW as in 2.1 | release-6, `make power` |
-| power at 8.70 ns on the same layout | none of its own | 26.78 mW in all at full load (18.27 cells, 8.51 SRAMs), 2.13 mW of cells in idle | grade-115-2 |
-| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew 141 ps | release-6 |
-| clock insertion delay and skew | drop-in for releases 2.0 and 2.1: mean arrival within 50 ps of each at every corner | `pix_clk` 2.128 ns (2.1: 2.111, 2.0: 2.080), `hclk` 1.221 ns (1.223), skew 0.314 ns (`slow_1p08V_125C_aged`); pins, outline and scan ports as 2.0's | release-6, `make dropin_check` |
-| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | release-6 bench |
-| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | release-6 bench |
-| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | release-6 bench |
-| static IR drop at full load | 3% per rail | 0.078% (0.937 mV, `VDD`) over the full-load window; the whole run's 0.101% of release 2.1 stays in the chip's share for a solver run under a frame | release-6 |
-| clock gating throughout | root and register-level gates | 856 gates: 34 in the RTL and 822 from synthesis on 4,700 of 6,247 register bits | release-6 |
-| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 554 trunk nets, 0 um below Metal4 outside pin access | release-6, `make trunk_layers` |
-| DRC and LVS | no error, no waiver | 0 DRC markers (862 rules, extra rules included), LVS clean | release-6 |
-| size | estimate of about 33,000 cells, planned size corrected to the measured one, ceiling 66,000 synthesized | 55,289 synthesized, 68,026 placed and routed (1,932 of them spares) | release-6 |
-| spare cells | a bank within 150 um of every register | 69 banks of 28 cells, 26,165 um2, worst register 140.9 um from a bank | release-6, `make spare_map` |
-| starting utilization | 53% | 53.00% (within one row and one site, 0.16 point) | release-6 |
-| outline | 2:1, fixed at RTL freeze; release 2.0's die | 2694.24 x 1349.46 um (3,635,769 um2), goal on die area passed | release-6 |
+| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113; for 3.0 at least +0.10 ns at `slow_1p08V_125C_aged` | +0.239 ns (func, `slow_1p08V_125C_aged`, `u_fb_lg`'s read), TNS 0 | +0.163 ns |
+| the same layout at 8.70 ns (115 MHz) | as above | timing classes: no failing endpoint at any corner; sign-off's timing group at 8.70 ns and the bench on the final netlist at 8.70 ns not run | +0.863 ns (grade-115-2) |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | +0.052 ns (func, `fast_1p32V_m40C_aged`, `u_rt_0`'s write data), shift +0.088 ns | +0.080 ns, shift +0.081 ns |
+| full-load power, in all | at most 26.9 mW | **24.95 mW: 20.02 mW of standard cells and 4.93 mW of SRAMs**, met | 29.10 mW (19.84, 9.25), not met |
+| idle standard-cell power | at most 2.27 mW, SRAM idle not above 2.2's, at most 15% of full load | **2.263 mW**, met by 7 uW; SRAM idle 2.22 uW against 2.42 uW; 11.3% of full load | 2.29 mW, not met; 11.6% |
+| power at 8.70 ns on the same layout | none of its own | 22.97 mW in all at full load (18.43 cells, 4.53 SRAMs), 2.105 mW of cells in idle, 11.4% | 26.78 mW, 2.13 mW |
+| max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew at a register 141 ps | met, 141 ps |
+| clock skew at the registers | none in the limits; 2.2's figure as the reference | 0.394 ns (`slow_1p08V_125C_aged`), `pix_clk` mean arrival 2.623 ns; the cause is in the record | 0.314 ns, 2.128 ns |
+| port skew | 0.5 ns (`pix_clk`), 0.6 ns (`hclk`) in func | 0.148 ns and 0.204 ns | 0.138 ns |
+| throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | 1000 |
+| merge latency | at most 12 cycles, fixed | 11 on every beat of every run | 11 |
+| ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | 8,966 |
+| static IR drop at full load | 3% per rail | 0.069% (0.825 mV, `VDD`), 0.059% (`VSS`) | 0.078%, 0.063% |
+| clock gating throughout | root and register-level gates | 858 gates: 36 in the RTL (a gate for each bank) and 822 from synthesis | 856 |
+| trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 561 trunk nets, 0 um below Metal4 outside pin access | 554 nets |
+| DRC and LVS | no error, no waiver | 0 DRC markers (862 rules), LVS clean | clean |
+| size | ceiling 66,000 synthesized cells | 55,582 synthesized, 69,069 placed and routed | 55,289, 68,026 |
+| spare cells | a bank within 150 um of every register | worst register 135.9 um from a bank | 140.9 um |
+| starting utilization | 53% | 52.95% (within one row and one site) | 53.00% |
+| outline | 2:1, frozen at RTL freeze; die area 3,590,000 to 3,625,000 um2 for 3.0 | 2684.16 x 1345.68 um (3,612,020 um2), frozen with the RTL of commit 58e0a49 | 2694.24 x 1349.46 um |
+| coverage | 2.2's or better for 3.0 | lines 99.47% (1133 of 1139), branches 99.07% (530 of 535) | 99.47%, 99.07% |
+| mutants | 27 of 30 and 16 of 20 for an RTL change | 27 of 30 and 16 of 20, only 2.2's survivors | 27 of 30, 16 of 20 |
 
 The size estimate of about 33,000 cells could not hold: each merge lane needs eight multiplications and the fit lane six, and the kit has no full-adder cell. With `FIT_LANES` at 1, the setting nearest the estimate, the planned size is the measured one (the specification's Size section). The spares are placed after global placement and do not count toward the starting utilization.
 
 ## Status
 
-Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout. Release 3.0, with each line buffer in two 256x48 banks and a new outline, is in progress on HEAD and is not signed off. Its figures below come from run banks-1 (commits 58e0a49 and 724b073); the targets table and the release 2.2 section give 2.2's figures from run release-6.
+Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout, and the drop-in check against releases 2.0 and 2.1 stays there too. Release 3.0, with each line buffer in two 256x48 banks, ten macros and a new outline, is in progress on HEAD and is not released. Its figures come from run banks-3 (the build of commit 3170d6a, equal to HEAD's build).
 
-Closed for 3.0: the banked line buffers in the RTL, with all twelve bench runs passing, and sign-off's mutant check run twice on them, 27 of 30 and 16 of 20 in both runs with only release 2.2's survivors and no survivor on a changed line; the 256x48 macro graded and named in sign-off's configuration; the floorplan of ten macros, whose outline the first synthesis of 3.0 gives at 52.95%, 2684.16 x 1345.68 um (3,612,020 um2, within the specification's band). The outline is not yet frozen.
+Closed for 3.0 (runs banks-1 to banks-3): the banked line buffers in the RTL, with all twelve bench runs and sign-off's mutant check run twice (27 of 30 and 16 of 20, only 2.2's survivors, none on a changed line); the RTL freeze at commit 58e0a49 with the outline frozen at 2684.16 x 1345.68 um; the 256x48 macro graded and named in sign-off's configuration, the GDS merge, LVS and the views; the ten-macro floorplan and its check; the tree stage's SRAM tap search through the bank select, shown on 3.0's netlist and, with release-6's taps, on 2.2's; a buffer beside every switching input pin; the trial judged at global route against 2.2 rebuilt to the same stage (banks-2 failed on overflow, banks-3 passed); detailed routing, the GDS and the views; `make power` at 8.00 and 8.70 ns, with both power targets met at 8.00 ns; the project's own scripts (scan shift through all eight chains, the four-state runs, the trunk layers, the spare map, the floorplan check, the views read back); the specification's sections and the design review findings R26 to R30. Sign-off in full on banks-3 passed every check but the record, whose figures were release 2.2's: `power_mw` read 24.72 mW against 2.2's recorded 28.92 mW, which the banks lowered on purpose.
 
-Closed for 2.2: the specification, the reference model, the RTL at full size, the self-checking testbench, the constraints for both modes at 8.00 ns, the kit-grading script and its test, the flow from synthesis to GDS with the clock trunk on Metal4 and Metal5, a clock lead for every SRAM with the SRAM's gate at its tap, register-level clock gating, spare cells, the drop-in for releases 2.0 and 2.1, and the hand-off views in `views/`. The whole sign-off of release 2.2's layout (run release-6) gave SIGNOFF PASS.
+Open for 3.0:
 
-Open for 3.0: the trial layout judged at global route, the tree designed for the new outline and for idle power, a buffer at every input pin, detailed routing, the GDS, sign-off in full, `make power` at 8.00 and 8.70 ns, the RTL freeze with the frozen outline, the hand-off views of 3.0 (the committed views are 2.2's, so sign-off's rebuilt check fails on HEAD's layout until they are renewed), the drop-in check's removal from `make signoff` (3.0 fails it by design), the specification's sections on the banks, and the design review of this change.
+- `runs/signoff.csv`, the record of sign-off's figures, still holds release 2.2's, so sign-off's record check fails on `power_mw` until the record is renewed on a 3.0 build. 3.0 is not signed off.
+- `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.50 ns later at the aged slow corner (2.623 against 2.128 ns). Sign-off's register skew is 0.394 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. Why the tree builder needs more levels on this placement was not found.
+- Idle meets its target by 7 uW only (2.263 against 2.27 mW), with the ungated tree still the largest share.
+- The same layout at 8.70 ns: sign-off's timing group and the bench on the final netlist at that period were not run in this job.
+- The views' optimism on AHB input hold (13.2 ps in 2.2) was not measured on 3.0's views (`make views_compare`).
+- The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW); the difference was not analysed.
 
 Open from 2.2:
 
-- Both power targets of release 2.2 are missed after three attempts (runs power-2 to power-4): full load is 29.10 mW in all against 26.9 mW, and idle 2.29 mW of standard cells against 2.27 mW. Both improve on release 2.1 (29.34 and 2.60 mW). What limits them (run power-1): at full load the registers behind clock gates take 8.8 mW and the SRAMs 9.3 mW, and neither moves without RTL (more register enables, SRAM accesses and data pins held when unused); the layout's levers reach the clock network, and the drop-in's arrival tolerance bounds how far the tree may change, with `pix_clk` now 48 ps after release 2.0's mean at `slow_1p08V_125C_aged`. In idle, what is left is the ungated tree and its 187 registers. RTL changes were held back by the mutant bar below, which stood at 26 of 30 when the levers were chosen.
-- A mutant score with little margin. Sign-off caught 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%) in run release-6's `make signoff`, 26 of 30 in its `--release` run on the same build an hour later, and 26 of 30 in every run of release 2.1. The RTL and the bench are 2.0's. The difference is mutant 15, which is set aside when sign-off's analysis proves that it changes only a RAM's idle pins, and counts as a survivor when that analysis reaches sign-off's CPU limit. Whether it proves follows the run's surroundings, such as its folders, and not the period or the load (run mutants-1), so any run may give 26. One more survivor would then take the score under the bar, and the bench cannot gain a test while it is locked, so no RTL change was made. [tb/README.rst](tb/README.rst) gives each survivor's reason.
-- The views give a parent up to 13.2 ps of optimism on AHB input hold, on ten inputs with no buffer at their pin, which the 18 ps margin that the integration notes ask the top level to add covers. A buffer at each of those pins was built once (run power-4, build p7) and is left to a later release.
+- A mutant score with little margin. Sign-off caught 27 of 30 mutants overall (bar 85%) and 16 of 20 in control logic (bar 70%) in every run of 3.0's RTL so far. In release 2.2 one mutant's analysis decided whether a run gave 27 or 26, depending on the run's surroundings, and the bench cannot gain a test while it is locked. [tb/README.rst](tb/README.rst) gives each survivor's reason.
 - The kit's density rules are not met by the block alone, since no fill is drawn, and the integration notes give each layer's density for the chip's fill.
 - The full-load window leaves out a ratio solver run under a starting frame, which the blanking allows and no bench run measures, and the integration notes keep the whole run's drop in the chip's IR share for it.
 
 The equivalence checker proves the stitched netlist of global placement equal to the RTL in CI. It left routed netlists of this block undecided after 25 minutes (release 1.1's and 1.2's), so sign-off's own equivalence check takes the routed netlist.
 
 The design is one flat level, so flat timing across a hierarchy does not apply, and the IR-drop limit is not shared out between levels inside the block. The integration notes give the chip's grid its share.
+
+## Release 3.0
+
+Release 3.0 is a base-layer revision and a new integration, not a drop-in for 2.2. What changed:
+
+- Each line buffer is two 256x48 banks, even beats in bank 0 and odd beats in bank 1, each enabled only on its own accesses, with a registered bank select in front of the read register (run banks-1). The level, its ports, registers and function are 2.2's, and the latency stays 11 cycles.
+- The ten macros get a new floorplan: the banks of each line buffer face each other across a shared pin channel on the north edge, and the outline at 53% is 2684.16 x 1345.68 um. The LG pair stands a data channel west of the fitter column after banks-2 overflowed in the slot between them.
+- The tree stage's tap search follows the bank select, lone repair buffers of inputs move beside their pins, and `pix_clk`'s tree buffers may be sized down until its mean arrival moves 30 ps (8 ps in 2.2, which had to stay a drop-in).
+- The tree stage and global route report each clock's mean arrival, the spread and slew at its registers, and the ungated tree's levels, cells and wire. `make power_route_global` estimates both power windows at global route.
+- The drop-in check left `make signoff`, and its scripts and reference views stay at 2.2's commit.
 
 ## Release 2.2
 
@@ -92,7 +108,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 6e9972a, whose build inputs are release 2.2's, `.ci/run` in a clean clone with an empty `HOME` took 635 s on 15 cores (11 minutes), with all nine steps passing.
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 8280bab, whose build is release 3.0's first full pass, `.ci/run` in a clean clone with an empty `HOME` took 333 s on 15 cores, with all nine steps passing.
 
 The views are built from a checkout by
 
@@ -104,7 +120,7 @@ The views are built from a checkout by
 
 and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make dropin_check` (pins, outline, scan ports and mean clock arrivals against releases 2.0 and 2.1, after `make signoff`), `make power_breakdown` (power by group, unit and instance over both windows of `make power`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). The fix stage has `make base_check` (the rebuilt layout against the release record that `BASE_RECORD` names), `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` (the fix's layout, patch report and changed masks, in `build/hdr_merge/eco/`), and `ECO_DIFF=` with `FIX_STAGE=` run another difference in a folder of its own. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make power_route_global` (both power windows on the global-routed layout with the router's estimated parasitics, to judge a trial), `make power_breakdown` (power by group, unit and instance over both windows of `make power`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). The fix stage has `make base_check` (the rebuilt layout against the release record that `BASE_RECORD` names), `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` (the fix's layout, patch report and changed masks, in `build/hdr_merge/eco/`), and `ECO_DIFF=` with `FIX_STAGE=` run another difference in a folder of its own. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
