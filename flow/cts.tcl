@@ -50,6 +50,27 @@ foreach bterm [$block getBTerms] {
 }
 puts "Lone input buffers moved beside their pins: $moved"
 
+# Port buffers held
+# Repair after the tree swapped eight hwdata port buffers for rebuffers 300 to 780 um inside the
+# block (run banks-3), so every input's buffer is held from here on, and hold repair puts its
+# delay cells behind the buffer instead of resizing it.
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getName] in $constant_ports
+      || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
+      incr held_ports
+    }
+  }
+}
+puts "Input port buffers held: $held_ports"
+
 # Pin access
 # The row along each SRAM's pin edge is kept free, because the router cannot reach the address
 # pins (0.51 um apart) past cells that stand right below them. The other edges keep a narrow
