@@ -15,6 +15,32 @@ Release 3.0 is a base-layer revision and a new integration, not a drop-in for re
 
 The die is 2684.16 x 1345.68 um (core 2664.00 x 1323.00 um, with the same 10.08 um and 11.34 um margins), where release 2.2's is 2694.24 x 1349.46 um. The origin stays at the south-west corner, so the north edge comes down by 3.78 um and the east edge moves 10.08 um west. The pins keep their names, edges, layers and order, but they move along their edges. In release 3.0's floorplan the readout bus spreads between the two line-buffer pairs over x 646.9 to 1132.8 um, the merged output between the weight buffers over x 995.6 to 1481.8 um, and the west pins below ``u_lb_hg.u_bank_1`` over y 51.3 to 889.9 um. The committed pin order file of release 3.0's first full pass will give every pin's place. Clock arrivals and port budgets are given anew for release 3.0, and until its figures replace them the table of arrivals under Clocks is release 2.2's, as are the other measured figures in these notes.
 
+Release 3.0's first full pass (run banks-4) gives these mean clock arrivals at the registers, in sign-off's figures, which a top level balances to in place of 2.2's. ``pix_clk`` arrives about 0.5 ns later than in 2.2, because its tree is one to two levels deeper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``pix_clk`` (ns)
+     - ``hclk`` (ns)
+   * - ``slow_1p08V_125C``
+     - 2.545
+     - 1.171
+   * - ``slow_1p08V_125C_aged``
+     - 2.618
+     - 1.204
+   * - ``typ_1p20V_25C``
+     - 1.596
+     - 0.762
+   * - ``fast_1p32V_m40C``
+     - 1.052
+     - 0.524
+   * - ``fast_1p32V_m40C_aged``
+     - 1.079
+     - 0.537
+
+Every switching input of release 3.0 drives a buffer (or a hold delay cell) within 20 um of its pin, so the views no longer read the AHB inputs' hold optimistic. ``make views_compare`` on the views of run banks-4 gives every port group at every corner within 1.0 ps of the block, and the AHB inputs' hold at most 0.2 ps pessimistic, so the 18 ps that 2.2's notes ask a top level to add on those inputs is not needed for 3.0.
+
 The drop-in check against releases 2.0 and 2.1 applies to release 2.2 only and stays at 2.2's commit (1930b57, tag v2.2). A metal-only fix of release 2.2 is made from that commit too, with 2.2's own fix stage.
 
 Placement on the die

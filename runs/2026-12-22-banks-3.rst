@@ -254,5 +254,19 @@ the tree stage and the settings) rebuilt the same final DEF and GDS byte for byt
 237ae6b7...2ac8da and 5e1cf3dd...50e2b0d). ``.ci/run`` on that commit in a clean clone with an empty
 ``HOME`` passed all nine steps in 333 s.
 
-Not done in this run: ``make views_compare`` on the new views, and the cause of the deeper
-``pix_clk`` tree.
+``make views_compare`` on the new views at all five corners found the AHB inputs' hold still up to
+10.9 ps optimistic (``hwdata[2]`` at ``slow_1p08V_125C``, 13.2 ps in 2.2), and every other port
+group at most 1.3 ps. The tree stage had put a buffer beside every switching input, but the repair
+stage after it swapped eight ``hwdata`` port buffers (bits 0, 2, 3, 6, 11, 16, 19 and 21) for
+rebuffers and slew buffers 306 to 781 um inside the block, and these reached the final layout. Hold
+repair turned six more port buffers into delay cells, which stay beside their pins (10 to 16 um).
+Sign-off's electrical check passed, since each port still drives one buffer or inverter. The fix,
+for the next run: the tree stage holds every input's port buffer, so that repair works behind it.
+
+The same layout at 8.70 ns (``PIX_PERIOD_NS=8.70``): sign-off's timing group with its own output
+gave setup +0.939 ns and hold +0.052 ns at the aged corners, and every slack, electrical and clock
+item passed; its constraint check failed only on the period against the 8.00 ns limit
+(``fail period/func: pix_clk: 8.7 ns (at most 8, [[timing.clock]] period_ns)``), as in run
+grade-115-2. All twelve bench runs pass on the final netlist at 8.70 ns (``make bench_netlist``).
+
+Not done in this run: the cause of the deeper ``pix_clk`` tree.

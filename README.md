@@ -2,34 +2,35 @@
 
 `hdr_merge` is the HDR merge engine of a stacked 3 MP automotive image sensor's logic die. The column ADCs read every pixel row three times (high gain, low gain and the lateral-overflow capacitor), and the engine holds the first two reads in line buffers until the third arrives, then merges them into four 20-bit linear pixels per cycle at a 125 MHz pixel clock (the same layout serves the 115 MHz product). Gain ratios between the captures are fitted per zone from the image and rewritten once per frame. The block is one flat level on IHP SG13G2 with ten SRAMs (release 3.0; eight in release 2.2), an AHB-Lite register port on a 50 MHz fabric clock, full scan, and is being taken to AEC-Q100 Grade 2 sign-off.
 
-![Routed layout, release 3.0 first full pass](runs/banks-3_routed.png)
+![Routed layout, release 3.0 first full pass](runs/banks-4_routed.png)
 
-The picture is the routed layout of release 3.0's first full pass (run banks-3, the build of commit 3170d6a), drawn by `flow/picture.tcl`. Each line buffer is a pair of 256x48 banks facing each other in the north (the HG pair in the north-west corner, the LG pair west of the fitter column), the weight buffers are in the south row above the output pins, the two fitter banks face each other in the east column, and the ratio tables sit in the east corners. [runs/banks-3_units.png](runs/banks-3_units.png) shows the placement of the same layout coloured by unit, with the spare banks in blue. Release 2.2's layout is in [runs/hdr_merge_routed.png](runs/hdr_merge_routed.png) and [runs/hdr_merge_units.png](runs/hdr_merge_units.png).
+The picture is the routed layout of release 3.0's first full pass (run banks-4, the build of commit 658073d), drawn by `flow/picture.tcl`. Each line buffer is a pair of 256x48 banks facing each other in the north (the HG pair in the north-west corner, the LG pair west of the fitter column), the weight buffers are in the south row above the output pins, the two fitter banks face each other in the east column, and the ratio tables sit in the east corners. [runs/banks-4_units.png](runs/banks-4_units.png) shows the placement of the same layout coloured by unit, with the spare banks in blue. Release 2.2's layout is in [runs/hdr_merge_routed.png](runs/hdr_merge_routed.png) and [runs/hdr_merge_units.png](runs/hdr_merge_units.png).
 
 ## Targets and results
 
-The 3.0 column comes from run banks-3: the build of commit 3170d6a taken through detailed routing, the GDS and the views, and `signoff run` in full on it with an output folder of its own. A clean clone of commit 8280bab rebuilt the same final DEF and GDS byte for byte. The 2.2 column is release 2.2's release run (release-6). Figures are in [runs/](runs/runs.csv), sign-off's own figures in `runs/signoff.csv`, and the record [runs/2026-12-22-banks-3.rst](runs/2026-12-22-banks-3.rst) gives every check's state. Power is at the typical corner on the routed netlist with extracted parasitics (`make power`), standard cells and SRAMs apart.
+The 3.0 column comes from run banks-4: the build of commit 658073d in a clean clone, taken through detailed routing, the GDS and the views, and `signoff run --record` in full on it, which gave SIGNOFF PASS and wrote the record of 3.0's figures. The 2.2 column is release 2.2's release run (release-6). Figures are in [runs/](runs/runs.csv), sign-off's own figures in `runs/signoff.csv`, and the records [runs/2026-12-22-banks-4.rst](runs/2026-12-22-banks-4.rst) and [runs/2026-12-22-banks-3.rst](runs/2026-12-22-banks-3.rst) give every check's state. Power is at the typical corner on the routed netlist with extracted parasitics (`make power`), standard cells and SRAMs apart.
 
-| target | limit | 3.0, first full pass (banks-3) | 2.2 (release-6) |
+| target | limit | 3.0, first full pass (banks-4) | 2.2 (release-6) |
 |---|---|---|---|
-| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113; for 3.0 at least +0.10 ns at `slow_1p08V_125C_aged` | +0.239 ns (func, `slow_1p08V_125C_aged`, `u_fb_lg`'s read), TNS 0 | +0.163 ns |
-| the same layout at 8.70 ns (115 MHz) | as above | timing classes: no failing endpoint at any corner; sign-off's timing group at 8.70 ns and the bench on the final netlist at 8.70 ns not run | +0.863 ns (grade-115-2) |
-| hold at every corner and mode | 0 ns, 50 ps uncertainty | +0.052 ns (func, `fast_1p32V_m40C_aged`, `u_rt_0`'s write data), shift +0.088 ns | +0.080 ns, shift +0.081 ns |
-| full-load power, in all | at most 26.9 mW | **24.95 mW: 20.02 mW of standard cells and 4.93 mW of SRAMs**, met | 29.10 mW (19.84, 9.25), not met |
-| idle standard-cell power | at most 2.27 mW, SRAM idle not above 2.2's, at most 15% of full load | **2.263 mW**, met by 7 uW; SRAM idle 2.22 uW against 2.42 uW; 11.3% of full load | 2.29 mW, not met; 11.6% |
-| power at 8.70 ns on the same layout | none of its own | 22.97 mW in all at full load (18.43 cells, 4.53 SRAMs), 2.105 mW of cells in idle, 11.4% | 26.78 mW, 2.13 mW |
+| pixel clock, setup at every corner and mode | 8.00 ns (125 MHz), 5% OCV, aged derate 1.113; for 3.0 at least +0.10 ns at `slow_1p08V_125C_aged` | +0.198 ns (func, `slow_1p08V_125C_aged`), TNS 0 | +0.163 ns |
+| the same layout at 8.70 ns (115 MHz) | as above | +0.898 ns (func, `slow_1p08V_125C_aged`, sign-off's timing group, whose constraint check fails only on the period against the 8.00 ns limit); all twelve bench runs pass on the final netlist at 8.70 ns | +0.863 ns (grade-115-2) |
+| hold at every corner and mode | 0 ns, 50 ps uncertainty | +0.049 ns (func, `fast_1p32V_m40C_aged`, `u_rt_0`'s write data), shift +0.090 ns, TNS 0 | +0.080 ns, shift +0.081 ns |
+| full-load power, in all | at most 26.9 mW | **24.99 mW: 20.06 mW of standard cells and 4.93 mW of SRAMs**, met | 29.10 mW (19.84, 9.25), not met |
+| idle standard-cell power | at most 2.27 mW, SRAM idle not above 2.2's, at most 15% of full load | **2.273 mW, not met by 3 uW** (banks-3: 2.263 on the same tree); SRAM idle 2.22 uW against 2.42 uW; 11.3% of full load | 2.29 mW, not met; 11.6% |
+| power at 8.70 ns on the same layout | none of its own | 23.01 mW in all at full load (18.47 cells, 4.53 SRAMs), 2.115 mW of cells in idle | 26.78 mW, 2.13 mW |
 | max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew at a register 141 ps | met, 141 ps |
-| clock skew at the registers | none in the limits; 2.2's figure as the reference | 0.394 ns (`slow_1p08V_125C_aged`), `pix_clk` mean arrival 2.623 ns; the cause is in the record | 0.314 ns, 2.128 ns |
-| port skew | 0.5 ns (`pix_clk`), 0.6 ns (`hclk`) in func | 0.148 ns and 0.204 ns | 0.138 ns |
+| clock skew at the registers | none in the limits; 2.2's figure as the reference | 0.369 ns (`slow_1p08V_125C_aged`), `pix_clk` mean arrival 2.618 ns; the cause is in the records | 0.314 ns, 2.128 ns |
+| port skew | 0.5 ns (`pix_clk`), 0.6 ns (`hclk`) in func | 0.141 ns and 0.230 ns | 0.138 ns |
+| views against the block | none in the limits | every port group within 1.0 ps at every corner, AHB input hold 0.2 ps pessimistic | AHB input hold 13.2 ps optimistic |
 | throughput | one beat per cycle (1000 beats per 1000 cycles) | 1000 | 1000 |
 | merge latency | at most 12 cycles, fixed | 11 on every beat of every run | 11 |
 | ratio table rewrite | within 16 blanking rows (23,040 cycles) | at most 8,966 cycles | 8,966 |
-| static IR drop at full load | 3% per rail | 0.069% (0.825 mV, `VDD`), 0.059% (`VSS`) | 0.078%, 0.063% |
+| static IR drop at full load | 3% per rail | 0.081% (0.966 mV, `VDD`), 0.063% (`VSS`) | 0.078%, 0.063% |
 | clock gating throughout | root and register-level gates | 858 gates: 36 in the RTL (a gate for each bank) and 822 from synthesis | 856 |
 | trunk layers | clock nets above the leaf buffers on Metal4 and Metal5 at 2W2S | all 561 trunk nets, 0 um below Metal4 outside pin access | 554 nets |
 | DRC and LVS | no error, no waiver | 0 DRC markers (862 rules), LVS clean | clean |
-| size | ceiling 66,000 synthesized cells | 55,582 synthesized, 69,069 placed and routed | 55,289, 68,026 |
-| spare cells | a bank within 150 um of every register | worst register 135.9 um from a bank | 140.9 um |
+| size | ceiling 66,000 synthesized cells | 55,582 synthesized, 69,093 placed and routed | 55,289, 68,026 |
+| spare cells | a bank within 150 um of every register | worst register 136.0 um from a bank | 140.9 um |
 | starting utilization | 53% | 52.95% (within one row and one site) | 53.00% |
 | outline | 2:1, frozen at RTL freeze; die area 3,590,000 to 3,625,000 um2 for 3.0 | 2684.16 x 1345.68 um (3,612,020 um2), frozen with the RTL of commit 58e0a49 | 2694.24 x 1349.46 um |
 | coverage | 2.2's or better for 3.0 | lines 99.47% (1133 of 1139), branches 99.07% (530 of 535) | 99.47%, 99.07% |
@@ -39,18 +40,16 @@ The size estimate of about 33,000 cells could not hold: each merge lane needs ei
 
 ## Status
 
-Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout, and the drop-in check against releases 2.0 and 2.1 stays there too. Release 3.0, with each line buffer in two 256x48 banks, ten macros and a new outline, is in progress on HEAD and is not released. Its figures come from run banks-3 (the build of commit 3170d6a, equal to HEAD's build).
+Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout, and the drop-in check against releases 2.0 and 2.1 stays there too. Release 3.0, with each line buffer in two 256x48 banks, ten macros and a new outline, is in progress on HEAD and is not released. Its figures come from run banks-4 (the build of commit 658073d; the commits after it change no input of the build).
 
-Closed for 3.0 (runs banks-1 to banks-3): the banked line buffers in the RTL, with all twelve bench runs and sign-off's mutant check run twice (27 of 30 and 16 of 20, only 2.2's survivors, none on a changed line); the RTL freeze at commit 58e0a49 with the outline frozen at 2684.16 x 1345.68 um; the 256x48 macro graded and named in sign-off's configuration, the GDS merge, LVS and the views; the ten-macro floorplan and its check; the tree stage's SRAM tap search through the bank select, shown on 3.0's netlist and, with release-6's taps, on 2.2's; a buffer beside every switching input pin; the trial judged at global route against 2.2 rebuilt to the same stage (banks-2 failed on overflow, banks-3 passed); detailed routing, the GDS and the views; `make power` at 8.00 and 8.70 ns, with both power targets met at 8.00 ns; the project's own scripts (scan shift through all eight chains, the four-state runs, the trunk layers, the spare map, the floorplan check, the views read back); the specification's sections and the design review findings R26 to R30. Sign-off in full on banks-3 passed every check but the record, whose figures were release 2.2's: `power_mw` read 24.72 mW against 2.2's recorded 28.92 mW, which the banks lowered on purpose.
+Closed for 3.0 (runs banks-1 to banks-4): the banked line buffers in the RTL, with all twelve bench runs and sign-off's mutant check (27 of 30 and 16 of 20 in every run, only 2.2's survivors, none on a changed line); the RTL freeze at commit 58e0a49 with the outline frozen at 2684.16 x 1345.68 um; the 256x48 macro graded and named in sign-off's configuration, the GDS merge, LVS and the views; the ten-macro floorplan and its check; the tree stage's SRAM tap search through the bank select, shown on 3.0's netlist and, with release-6's taps, on 2.2's; a buffer beside every switching input pin, held through repair, which took the views' optimism on AHB input hold away; the trial judged at global route against 2.2 rebuilt to the same stage (banks-2 failed on overflow, banks-3 passed); detailed routing, the GDS and the views; `make power` at 8.00 and 8.70 ns, with full load met; the project's own scripts; the specification's sections and the design review findings R26 to R30. Sign-off in full with the record renewed gave SIGNOFF PASS on banks-4.
 
 Open for 3.0:
 
-- `runs/signoff.csv`, the record of sign-off's figures, still holds release 2.2's, so sign-off's record check fails on `power_mw` until the record is renewed on a 3.0 build. 3.0 is not signed off.
-- `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.50 ns later at the aged slow corner (2.623 against 2.128 ns). Sign-off's register skew is 0.394 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. Why the tree builder needs more levels on this placement was not found.
-- Idle meets its target by 7 uW only (2.263 against 2.27 mW), with the ungated tree still the largest share.
-- The same layout at 8.70 ns: sign-off's timing group and the bench on the final netlist at that period were not run in this job.
-- The views' optimism on AHB input hold (13.2 ps in 2.2) was not measured on 3.0's views (`make views_compare`).
-- The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW); the difference was not analysed.
+- Idle standard-cell power is 2.273 mW against the target of 2.27 mW (pending row `idle_power`). Banks-3 met it at 2.263 mW on the same tree, and the 10 uW between them is the ungated tree's switching power after routing, so the margin has to come from the tree's shape.
+- `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.49 ns later at the aged slow corner (2.618 against 2.128 ns). Sign-off's register skew is 0.369 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. Why the tree builder needs more levels on this placement was not found.
+- `make signoff` from a clean clone of HEAD, the release run and the second clean build for the release hashes are not yet run.
+- The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW), and the difference was not analysed.
 
 Open from 2.2:
 
@@ -68,7 +67,7 @@ Release 3.0 is a base-layer revision and a new integration, not a drop-in for 2.
 
 - Each line buffer is two 256x48 banks, even beats in bank 0 and odd beats in bank 1, each enabled only on its own accesses, with a registered bank select in front of the read register (run banks-1). The level, its ports, registers and function are 2.2's, and the latency stays 11 cycles.
 - The ten macros get a new floorplan: the banks of each line buffer face each other across a shared pin channel on the north edge, and the outline at 53% is 2684.16 x 1345.68 um. The LG pair stands a data channel west of the fitter column after banks-2 overflowed in the slot between them.
-- The tree stage's tap search follows the bank select, lone repair buffers of inputs move beside their pins, and `pix_clk`'s tree buffers may be sized down until its mean arrival moves 30 ps (8 ps in 2.2, which had to stay a drop-in).
+- The tree stage's tap search follows the bank select, lone repair buffers of inputs move beside their pins and every input's port buffer is held through repair, and `pix_clk`'s tree buffers may be sized down until its mean arrival moves 30 ps (8 ps in 2.2, which had to stay a drop-in).
 - The tree stage and global route report each clock's mean arrival, the spread and slew at its registers, and the ungated tree's levels, cells and wire. `make power_route_global` estimates both power windows at global route.
 - The drop-in check left `make signoff`, and its scripts and reference views stay at 2.2's commit.
 
