@@ -478,7 +478,7 @@ A register-to-register stage at the aged slow corner has (8.00 - 0.26 uncertaint
 
 SRAM clocks are set by the flow, not left to the tree builder's balance. A read takes 7.14 to 7.64 ns of the period at the aged slow corner, while the SRAM's inputs have over 4.8 ns to spare. The builder hangs each SRAM's clock gate at the deepest level of the ungated tree and balances the macro's clock pin against the registers, so release 2.0 clocked the macros only 0.14 to 0.25 ns ahead of the registers that capture their read data, and ``u_wb_0``'s reads missed 8.00 ns by 0.07 ns. After the tree is built, the flow finds each SRAM's clock gates from the macro's clock pins and the capture registers from its read data pins, and moves each gate up its own branch, to the latest net whose arrival puts the macro's clock 0.40 ns ahead of the mean arrival at the capture registers. The gate sits at that net's load nearest its old place, and a buffer of its own behind it (``sram_clock_tap_N``) drives the long wire to the macro, so the buffer and the wire stop whenever the macro is idle. The gate's enable runs the longer way to it, and the gate's delay is counted in the lead. The 0.40 ns come out of the inputs' setup margin, and hold at the inputs gains them. Each SRAM's clock arrives before every one of its capture registers, and the table in the integration notes gives the arrivals of the release layout. ``hclk`` has its own small tree in the west, where the register interface sits. The tree builder uses its largest buffer on many short nets high in the tree, so the flow then tries each such buffer one size smaller and keeps the smaller size where the clock's mean arrival at the registers moves by at most 2 ps, within 30 ps in all for ``pix_clk`` (8 ps in release 2.2, which had to stay a drop-in) and 20 ps for ``hclk`` at the tree stage's estimate, which sign-off's extraction reads about three times larger. The ungated part of the tree runs in every idle cycle, and these buffers took a large share of the idle power. A clock net counts as trunk when every load on it is a clock buffer, inverter or clock gate, and the trunk-layer check takes wire below Metal4 as pin access only within 2 um of a pin of its net. The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V).
 
-Every input that switches has a buffer beside its pin. The port-buffer step skips an input that already drives a single repair buffer, which timing-driven placement can leave hundreds of microns inside the block, so the tree stage moves each such buffer beside its pin. In release 2.2 ten AHB inputs kept such a buffer 560 to 790 um away, and their views read the inputs' hold up to 13 ps optimistic (run power-4).
+Every input that switches has a buffer beside its pin. The port-buffer step skips an input that already drives a single repair buffer, which timing-driven placement can leave hundreds of microns inside the block, so the tree stage moves each such buffer beside its pin. The tree stage then holds every input's port buffer, because repair after the tree would otherwise swap some of them for rebuffers hundreds of microns inside (eight ``hwdata`` bits in run banks-3), and hold repair puts its delay cells next to the held buffer. In release 2.2 ten AHB inputs kept a buffer 560 to 790 um away, and their views read the inputs' hold up to 13 ps optimistic (run power-4). Release 3.0's views match the block within 1.0 ps on every port (run banks-4).
 
 Spare cells
 -----------
