@@ -155,5 +155,20 @@ constraint check failed only on the period against the 8.00 ns limit, as in runs
 banks-3. All twelve bench runs pass on the final netlist at 8.70 ns, and ``make power`` there gives
 23.006 mW at full load and 2.115 mW of cells in idle.
 
-Not done in this run: ``make signoff`` from a clean clone of the commit that holds this record, and
-the cause of the deeper ``pix_clk`` tree.
+Deeper ``pix_clk`` tree
+-----------------------
+
+Counting the cells from the port to each register's clock pin on both final layouts shows every
+register exactly two levels deeper than in 2.2: 674, 4,530 and 494 registers at 9, 10 and 11 cells
+in 3.0, against 398, 4,744 and 552 at 7, 8 and 9 in 2.2. The difference is at the top of the tree.
+In 2.2 the root buffer at the port drives ``clkbuf_leaf_0_pix_clk`` at (1392, 812) um, which already
+fans out to three branches, and the next level fans out to eight. In 3.0 the root (a ``buf_4`` at the
+port) drives a single ``clkbuf_1_0__f_pix_clk`` at (900, 589), which drives a single
+``clkbuf_leaf_0_pix_clk`` at (1683, 880), and most branches below that again start with a buffer of
+fanout one (``clkbuf_2_0__f``, ``clkbuf_2_2__f``, ``clkbuf_2_3_0``, ``clkbuf_2_4__f``). The tree
+builder's top levels thus degenerated into chains of single buffers on this placement, which adds
+the two levels, about 0.5 ns of insertion delay and part of the ungated tree's idle power. Why the
+builder's branching came out so on 3.0's sinks was not traced in this run. A trunk laid out by hand
+for the outline (its own branch points, then the tree builder below them) is the next thing to try.
+
+Not done in this run: ``make signoff`` from a clean clone of the commit that holds this record.

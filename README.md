@@ -47,7 +47,7 @@ Closed for 3.0 (runs banks-1 to banks-4): the banked line buffers in the RTL, wi
 Open for 3.0:
 
 - Idle standard-cell power is 2.273 mW against the target of 2.27 mW (pending row `idle_power`). Banks-3 met it at 2.263 mW on the same tree, and the 10 uW between them is the ungated tree's switching power after routing, so the margin has to come from the tree's shape.
-- `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.49 ns later at the aged slow corner (2.618 against 2.128 ns). Sign-off's register skew is 0.369 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. Why the tree builder needs more levels on this placement was not found.
+- `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.49 ns later at the aged slow corner (2.618 against 2.128 ns). Every register is exactly two levels deeper, because the tree builder's top levels came out as chains of single-fanout buffers from the port to the first branch point (run banks-4). Sign-off's register skew is 0.369 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. A trunk laid out by hand for the outline is the next thing to try.
 - `make signoff` from a clean clone of HEAD, the release run and the second clean build for the release hashes are not yet run.
 - The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW), and the difference was not analysed.
 
