@@ -158,7 +158,7 @@ banks-3. All twelve bench runs pass on the final netlist at 8.70 ns, and ``make 
 Deeper ``pix_clk`` tree
 -----------------------
 
-Counting the cells from the port to each register's clock pin on both final layouts shows every
+Counting the cells from the port to each register's clock pin (3.0's final layout, 2.2 rebuilt to global route, where its tree is complete) shows every
 register exactly two levels deeper than in 2.2: 674, 4,530 and 494 registers at 9, 10 and 11 cells
 in 3.0, against 398, 4,744 and 552 at 7, 8 and 9 in 2.2. The difference is at the top of the tree.
 In 2.2 the root buffer at the port drives ``clkbuf_leaf_0_pix_clk`` at (1392, 812) um, which already
