@@ -107,7 +107,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 8280bab, whose build is release 3.0's first full pass, `.ci/run` in a clean clone with an empty `HOME` took 333 s on 15 cores, with all nine steps passing.
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 1191e7d, whose build is run banks-4's, `.ci/run` in a clean clone with an empty `HOME` took 399 s on 15 cores, with all nine steps passing.
 
 The views are built from a checkout by
 
