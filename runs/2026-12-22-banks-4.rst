@@ -171,4 +171,13 @@ the two levels, about 0.5 ns of insertion delay and part of the ungated tree's i
 builder's branching came out so on 3.0's sinks was not traced in this run. A trunk laid out by hand
 for the outline (its own branch points, then the tree builder below them) is the next thing to try.
 
-Not done in this run: ``make signoff`` from a clean clone of the commit that holds this record.
+``make signoff`` from a second clean clone of commit 1191e7d, which holds the record, rebuilt the
+layout with the same final DEF and GDS (the SHA-256 above), wrote the views, and gave::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hdr_merge: 31 passed; not applicable: lock, frozen, levels
+
+with the mutant check at 27 of 30 and 16 of 20 (one mutant proved equivalent and one set aside),
+and then the scan shift, four-state runs, trunk layers, spare map and floorplan check all passed.
+
+Not done in this run: the release run (``--release``) and a release record.

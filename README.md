@@ -42,13 +42,13 @@ The size estimate of about 33,000 cells could not hold: each merge lane needs ei
 
 Release 2.2 is the product: commit 1930b57, tag `v2.2`, buildable from that commit with its own fix stage there. A metal-only fix of 2.2 is made from that commit, because HEAD no longer builds 2.2's layout, and the drop-in check against releases 2.0 and 2.1 stays there too. Release 3.0, with each line buffer in two 256x48 banks, ten macros and a new outline, is in progress on HEAD and is not released. Its figures come from run banks-4 (the build of commit 658073d; the commits after it change no input of the build).
 
-Closed for 3.0 (runs banks-1 to banks-4): the banked line buffers in the RTL, with all twelve bench runs and sign-off's mutant check (27 of 30 and 16 of 20 in every run, only 2.2's survivors, none on a changed line); the RTL freeze at commit 58e0a49 with the outline frozen at 2684.16 x 1345.68 um; the 256x48 macro graded and named in sign-off's configuration, the GDS merge, LVS and the views; the ten-macro floorplan and its check; the tree stage's SRAM tap search through the bank select, shown on 3.0's netlist and, with release-6's taps, on 2.2's; a buffer beside every switching input pin, held through repair, which took the views' optimism on AHB input hold away; the trial judged at global route against 2.2 rebuilt to the same stage (banks-2 failed on overflow, banks-3 passed); detailed routing, the GDS and the views; `make power` at 8.00 and 8.70 ns, with full load met; the project's own scripts; the specification's sections and the design review findings R26 to R30. Sign-off in full with the record renewed gave SIGNOFF PASS on banks-4.
+Closed for 3.0 (runs banks-1 to banks-4): the banked line buffers in the RTL, with all twelve bench runs and sign-off's mutant check (27 of 30 and 16 of 20 in every run, only 2.2's survivors, none on a changed line); the RTL freeze at commit 58e0a49 with the outline frozen at 2684.16 x 1345.68 um; the 256x48 macro graded and named in sign-off's configuration, the GDS merge, LVS and the views; the ten-macro floorplan and its check; the tree stage's SRAM tap search through the bank select, shown on 3.0's netlist and, with release-6's taps, on 2.2's; a buffer beside every switching input pin, held through repair, which took the views' optimism on AHB input hold away; the trial judged at global route against 2.2 rebuilt to the same stage (banks-2 failed on overflow, banks-3 passed); detailed routing, the GDS and the views; `make power` at 8.00 and 8.70 ns, with full load met; the project's own scripts; the specification's sections and the design review findings R26 to R30. Sign-off in full with the record renewed gave SIGNOFF PASS on banks-4, and `make signoff` from a clean clone of commit 1191e7d gave SIGNOFF PASS again with the record compared.
 
 Open for 3.0:
 
 - Idle standard-cell power is 2.273 mW against the target of 2.27 mW (pending row `idle_power`). Banks-3 met it at 2.263 mW on the same tree, and the 10 uW between them is the ungated tree's switching power after routing, so the margin has to come from the tree's shape.
 - `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.49 ns later at the aged slow corner (2.618 against 2.128 ns). Every register is exactly two levels deeper, because the tree builder's top levels came out as chains of single-fanout buffers from the port to the first branch point (run banks-4). Sign-off's register skew is 0.369 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. A trunk laid out by hand for the outline is the next thing to try.
-- `make signoff` from a clean clone of HEAD, the release run and the second clean build for the release hashes are not yet run.
+- The release run (`signoff run --release`) and a release record are not yet made. `make signoff` from a clean clone of commit 1191e7d gave SIGNOFF PASS (31 checks passed, the record compared, the lock check not applicable outside the project's folder) and every own script passed, on a final DEF and GDS equal to banks-4's byte for byte.
 - The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW), and the difference was not analysed.
 
 Open from 2.2:
