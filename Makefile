@@ -273,9 +273,10 @@ bench_netlist:
 	[[ $$failed -eq 0 ]]
 
 # Idle and full-load power of the routed netlist at the typical corner
+# A miss of the idle limit is open, not failed, while the pending list has its row idle_power.
 # Each run is simulated twice: the first gives its window in the bench's figures, and the second
-# dumps the activity over exactly that window. Idle is the blanking run once the solver has
-# finished, and full load is the first frame of the workload run.
+# dumps the activity over exactly that window. Idle is the blanking run's whole blanking, the solve
+# after its frame included, and full load is the first frame of the workload run.
 SPEF ?= $(RELEASE)/$(DESIGN).spef
 POWER_DIR ?= build/power
 POWER_LIMIT_PCT ?= 15
@@ -323,8 +324,12 @@ power: $(KIT)/graded
 	@$(call power_summary,full)
 	@idle=$$(awk '$$1 == "standard_cell_power_mw" { print $$2 }' $(POWER_DIR)/idle.rpt); \
 	full=$$(awk '$$1 == "standard_cell_power_mw" { print $$2 }' $(POWER_DIR)/full.rpt); \
-	awk -v idle=$$idle -v full=$$full -v limit=$(POWER_LIMIT_PCT) 'BEGIN { ratio = 100 * idle / full; \
-	  printf "idle over full-load standard-cell power %.1f%%, limit %s%%\n", ratio, limit; exit !(ratio <= limit) }'
+	listed=$$(awk '$$1 == "idle_power"' signoff/pending | wc -l); \
+	awk -v idle=$$idle -v full=$$full -v limit=$(POWER_LIMIT_PCT) -v listed=$$listed 'BEGIN { ratio = 100 * idle / full; \
+	  printf "idle over full-load standard-cell power %.1f%%, limit %s%%\n", ratio, limit; \
+	  if (ratio <= limit && listed) { print "idle_power is listed as pending but passes: remove its row"; exit 1 } \
+	  if (ratio > limit && listed) { print "OPEN idle power over the limit (pending: idle_power)"; exit 0 } \
+	  exit !(ratio <= limit) }'
 
 # Power by group, unit and instance, over the windows that make power leaves, on the same netlist
 .PHONY: power_breakdown

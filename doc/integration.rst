@@ -309,7 +309,7 @@ Hand-off views
      - the routed DEF
      - yes
    * - ``hdr_merge_power_idle.rpt``, ``hdr_merge_power_full.rpt``
-     - standard-cell and SRAM power of the blanking run's idle window and of a full-load frame, at the typical corner
+     - standard-cell and SRAM power of the blanking run's whole blanking (the solve after its frame included) and of a full-load frame, at the typical corner
      - ``make power`` on the routed netlist and SPEF
      - no
 

@@ -16,7 +16,7 @@ The 3.0 column comes from run banks-4: the build of commit 658073d in a clean cl
 | the same layout at 8.70 ns (115 MHz) | as above | +0.898 ns (func, `slow_1p08V_125C_aged`, sign-off's timing group, whose constraint check fails only on the period against the 8.00 ns limit); all twelve bench runs pass on the final netlist at 8.70 ns | +0.863 ns (grade-115-2) |
 | hold at every corner and mode | 0 ns, 50 ps uncertainty | +0.049 ns (func, `fast_1p32V_m40C_aged`, `u_rt_0`'s write data), shift +0.090 ns, TNS 0 | +0.080 ns, shift +0.081 ns |
 | full-load power, in all | at most 26.9 mW | **24.99 mW: 20.06 mW of standard cells and 4.93 mW of SRAMs**, met | 29.10 mW (19.84, 9.25), not met |
-| idle standard-cell power | at most 2.27 mW, SRAM idle not above 2.2's, at most 15% of full load | **2.273 mW, not met by 3 uW** (banks-3: 2.263 on the same tree); SRAM idle 2.22 uW against 2.42 uW; 11.3% of full load | 2.29 mW, not met; 11.6% |
+| idle standard-cell power | at most 15% of full-load standard-cell power, over the blanking run's whole blanking from the last merged beat to the end of the run (the solve included) | **3.886 mW, 19.4% of full load: not met** (run power-5 on this layout; 2.273 mW and 11.3% on the earlier window after the solve); SRAMs 0.030 mW | not measured on this window (2.29 mW, 11.6% after the solve) |
 | power at 8.70 ns on the same layout | none of its own | 23.01 mW in all at full load (18.47 cells, 4.53 SRAMs), 2.115 mW of cells in idle | 26.78 mW, 2.13 mW |
 | max transition | 0.8 ns data, 0.4 ns clock | met (electrical check), clock slew at a register 141 ps | met, 141 ps |
 | clock skew at the registers | none in the limits; 2.2's figure as the reference | 0.369 ns (`slow_1p08V_125C_aged`), `pix_clk` mean arrival 2.618 ns; the cause is in the records | 0.314 ns, 2.128 ns |
@@ -46,7 +46,7 @@ Closed for 3.0 (runs banks-1 to banks-4): the banked line buffers in the RTL, wi
 
 Open for 3.0:
 
-- Idle standard-cell power is 2.273 mW against the target of 2.27 mW (pending row `idle_power`). Banks-3 met it at 2.263 mW on the same tree, and the 10 uW between them is the ungated tree's switching power after routing, so the margin has to come from the tree's shape.
+- Idle standard-cell power is 3.886 mW, 19.4% of full load against the limit of 15% (pending row `idle_power`, run power-5). The window is the blanking run's whole blanking, with the 8,725-cycle solve that follows its frame inside it. The earlier window began after the solve and read 2.273 mW (11.3%), against a 3.0 target of 2.27 mW that was set on that window and is no longer measured.
 - `pix_clk`'s tree is one to two levels deeper than 2.2's (9 to 11 against 7 to 9) and arrives 0.49 ns later at the aged slow corner (2.618 against 2.128 ns). Every register is exactly two levels deeper, because the tree builder's top levels came out as chains of single-fanout buffers from the port to the first branch point (run banks-4). Sign-off's register skew is 0.369 ns against 2.2's 0.314 ns: the latest register, a synchronizer flop in `u_cfg`, hangs on an ungated branch of ten levels that runs about 1 mm west and back east. A trunk laid out by hand for the outline is the next thing to try.
 - The release run (`signoff run --release`) and a release record are not yet made. `make signoff` from a clean clone of commit 1191e7d gave SIGNOFF PASS (31 checks passed, the record compared, the lock check not applicable outside the project's folder) and every own script passed, on a final DEF and GDS equal to banks-4's byte for byte.
 - The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW), and the difference was not analysed.
