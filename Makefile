@@ -403,7 +403,6 @@ check:
 
 # Clock tree, repair, routing, fill and GDS
 include flow/back_end.mk
-include flow/fix.mk
 
 # Clock trunk layers and routing rule on a routed DEF, which the target reads as it is
 DEF ?= $(RELEASE)/$(DESIGN).def

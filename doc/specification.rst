@@ -556,4 +556,4 @@ A metal-only fix may change Metal1 to Metal5, TopMetal1 and TopMetal2 and the vi
 
 The first such fix was release 1.2, which added ``STICKY[5]`` (see Ratio fetch) on 37 spares of release 1.1, its 10 flops clocked by 7 spare clock gates. Release 2.0 carries that logic in the base layers, with its flops in the scan chains, and every bank holds its full stock again. A bank's one clock gate serves its two flops, and 1.2 took one gate in each of seven banks, so the stock per bank stays as planned.
 
-The fix stage (``make fix``) starts from 2.0's final database and holds its DEF and GDS to the SHA-256 in 2.0's release record. The fix itself is an RTL difference in ``eco/rtl.patch``, applied to a copy of ``rtl/`` and synthesized by the release's script, and ``rtl/`` stays 2.0's RTL until the next base-layer revision. The patch is derived from the two netlists and can take two kinds of change: a new register, and an output whose function changed. It cannot take a changed next state of an existing register, because the patch would have to cut that register's own data or enable input, and the stage stops with an error on such a change. A fix of that kind waits for a base-layer revision. A difference without a hunk derives an empty patch, uses no spare and changes no mask.
+The fix stage (``make fix``, in ``flow/fix.mk``) runs at the commit of the release that it fixes, which for release 2.2 is commit 1930b57. It starts from that release's final database and holds its DEF and GDS to the SHA-256 in the release record. Release 3.0's build does not include it, and its files stay in the tree unused. The fix itself is an RTL difference in ``eco/rtl.patch``, applied to a copy of ``rtl/`` and synthesized by the release's script, and ``rtl/`` stays the release's RTL until the next base-layer revision. The patch is derived from the two netlists and can take two kinds of change: a new register, and an output whose function changed. It cannot take a changed next state of an existing register, because the patch would have to cut that register's own data or enable input, and the stage stops with an error on such a change. A fix of that kind waits for a base-layer revision. A difference without a hunk derives an empty patch, uses no spare and changes no mask.

@@ -7,7 +7,7 @@ BACK_END_SHARED := $(FAST_LIBS) flow/back_end.mk
 FINAL := $(BUILD)/final
 
 # The released layout: the final database of the whole flow. The hand-off views, the pictures, the
-# spare map and the project's own checks read it. The metal-only fix stage (flow/fix.mk) starts from it.
+# spare map and the project's own checks read it.
 RELEASE_STAGE := final
 RELEASE := $(BUILD)/$(RELEASE_STAGE)
 export RELEASE_STAGE

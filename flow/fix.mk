@@ -1,4 +1,6 @@
 # Metal-only fix stage on the released final database (release 2.1)
+# It runs at the commit of the release that it fixes (release 2.2: commit 1930b57). Release 3.0's
+# Makefile leaves it out, because its base record is release 2.2's, which this tree no longer builds.
 # rtl/ stays the release's RTL. A fix is an RTL difference, applied to a copy of rtl/ and synthesized.
 # Its logic patch comes from the two netlists, goes onto the spares of the routed base, and only the
 # changed nets are routed again. FIX_STAGE gives a second difference a folder of its own, as for

@@ -119,7 +119,7 @@ The views are built from a checkout by
 
 and land in `build/hdr_merge/views/`. The integration notes describe each file and how the top level uses it.
 
-Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make power_route_global` (both power windows on the global-routed layout with the router's estimated parasitics, to judge a trial), `make power_breakdown` (power by group, unit and instance over both windows of `make power`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). The fix stage has `make base_check` (the rebuilt layout against the release record that `BASE_RECORD` names), `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` (the fix's layout, patch report and changed masks, in `build/hdr_merge/eco/`), and `ECO_DIFF=` with `FIX_STAGE=` run another difference in a folder of its own. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
+Other targets: `make place_detail` (synthesis to detailed placement, with a picture), `make final gds` (the routed layout and its GDS), `make final_picture` (both layout pictures), `make signoff` (a clean build, the views, the whole sign-off and the project's own scripts on the final netlist and layout), `make spare_map` (the spare banks of the routed layout, checked against the spare step, and the map that the integration notes include), `make power`, `make trunk_layers`, `make four_state`, `make scan_shift`, `make equiv`, `make equiv_layout`, `make early`, `make power_route_global` (both power windows on the global-routed layout with the router's estimated parasitics, to judge a trial), `make power_breakdown` (power by group, unit and instance over both windows of `make power`), `make timing_classes` (setup by path class, SRAM and register clock arrivals; `PIX_PERIOD_NS=8.70` for the 115 MHz grade) and `make bench_netlist` (every bench run on the final netlist, at `PIX_PERIOD_NS`). Release 2.2's metal-only fix stage (`flow/fix.mk`, `flow/eco.tcl`, `scripts/eco_*.py`, `eco/`) stays in the tree outside the build and CI, and runs at commit 1930b57, where `make base_check`, `make fix_rtl`, `make synth_fix`, `make patch`, `make eco` and `make fix` hold the rebuilt base to release 2.2's record and write the fix's layout, patch report and changed masks. Every stage keeps a database and a DEF under `build/hdr_merge/`, and a stage is rerun only when the content of its inputs changes. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
