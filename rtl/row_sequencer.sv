@@ -122,6 +122,7 @@ module row_sequencer
   // Beat decode
   logic [9:0] column;
   logic       enabled;
+  logic       port_active;
   logic       accept;
   logic       accept_ov;
   logic       accept_hg;
@@ -131,6 +132,7 @@ module row_sequencer
 
   assign column      = port_sol ? 10'd0 : next_column;
   assign enabled     = armed || (port_sof && shadow_loaded);
+  assign port_active = port_valid && enabled;
   assign accept      = port_valid && enabled && (port_capture != 2'd3) && !column[9];
   assign accept_hg   = accept && (port_capture == CAPTURE_HG);
   assign accept_lg   = accept && (port_capture == CAPTURE_LG);
@@ -301,11 +303,13 @@ module row_sequencer
     end else begin
       lane_clock_enable <= |stage_valid[9:2];
       sequencer_enable  <= accept_ov || stage_valid[1];
-      pipeline_busy     <= port_valid || (|stage_valid[10:1]);
+      pipeline_busy     <= port_active || (|stage_valid[10:1]);
     end
   end
 
-  assign pipeline_empty = !port_valid && !pipeline_busy;
+  // Only beats that the sequencer takes count as busy. After pix_rst_n every beat is discarded
+  // until the reload, and readout need never pause for it.
+  assign pipeline_empty = !port_active && !pipeline_busy;
 
   // Stage 1: line-buffer accesses
   logic lb_hg_enable;
