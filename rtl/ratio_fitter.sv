@@ -74,17 +74,24 @@ module ratio_fitter
   // A flush occupies the bank port for FLUSH_STEPS cycles: reads at counts 11 to 8, writes at 7 to 4
   localparam int FLUSH_STEPS = 12;
 
-  // Frame start, moved from edge 1 to edge 3 to line up with the beats
+  // Frame start, moved from edge 1 to edge 3 to line up with the beats. The solver's state is taken
+  // at edge 2 with it, the edge at which the solver swaps the tables, because a solve that ends
+  // between that edge and the decision below would give a fitted frame on the old table.
   logic frame_start_at2;
   logic frame_start_at3;
+  logic solver_busy_at2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start_at2 <= 1'b0;
       frame_start_at3 <= 1'b0;
+      solver_busy_at2 <= 1'b0;
     end else begin
       frame_start_at2 <= frame_start;
       frame_start_at3 <= frame_start_at2;
+      if (frame_start) begin
+        solver_busy_at2 <= solver_busy;
+      end
     end
   end
 
@@ -96,7 +103,7 @@ module ratio_fitter
   logic fitted_now;
   logic take;
 
-  assign fitted_new = cfg.fit_enable && !solver_busy && banks_clear;
+  assign fitted_new = cfg.fit_enable && !solver_busy_at2 && banks_clear;
   assign fitted_now = frame_start_at3 ? fitted_new : frame_fitted;
   assign take       = beat_valid && fitted_now;
 
