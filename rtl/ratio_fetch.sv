@@ -297,24 +297,29 @@ module ratio_fetch
   // The row state moves on three edges before the row's last OV beat reaches the lanes, so the row
   // change clears the flags two cycles later, once that beat has loaded. A fetch started before the
   // row change lands within the three edges after that clear, and it leaves the row flag clear.
+  // A table swap can come three edges after the last OV beat of the frame before, one edge before
+  // that beat loads the lanes, so the swap clears the flags a cycle late.
   logic       row_set_valid;
   logic       zone_set_valid;
   logic [5:1] row_moved_delay;
+  logic       table_swapped;
   logic       sets_stale;
   logic       row_fetch_old;
   logic       entry_done;
 
-  assign sets_stale    = row_moved_delay[2] || (frame_start && table_ready) || shadow_captured;
+  assign sets_stale    = row_moved_delay[2] || table_swapped || shadow_captured;
   assign row_fetch_old = |row_moved_delay[5:3];
   assign entry_done    = entry_valid && entry_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_moved_delay <= '0;
+      table_swapped   <= 1'b0;
       row_set_valid   <= 1'b0;
       zone_set_valid  <= 1'b0;
     end else begin
       row_moved_delay <= {row_moved_delay[4:1], row_moved};
+      table_swapped   <= frame_start && table_ready;
       row_set_valid   <= !sets_stale && (row_set_valid || (entry_done && (entry_set == SET_ROW) && !row_fetch_old));
       zone_set_valid  <= !sets_stale && !zone_trigger && (zone_set_valid || (entry_done && (entry_set == SET_ZONE)));
     end
