@@ -2,8 +2,8 @@
 // A transfer is decoded in its address phase and completes in its data phase, where reads are
 // selected from the register flops, so a read right after a write returns the new value. Writes
 // to the configuration are refused with ERROR while an update is in flight and held with wait
-// states while the pixel side reloads after its own reset. The configuration fields follow
-// hresetn two cycles late, which gives the pixel side time to see req fall before they change.
+// states while the pixel side reloads after its own reset. At hresetn the fields clear two cycles
+// after req, which gives the pixel side time to see req fall before they change.
 
 module ahb_regs
   import hdr_pkg::*;
@@ -31,6 +31,9 @@ module ahb_regs
   output logic        hresp,
 
   // Configuration transfer
+  output logic        handshake_reset_n,
+  output logic        config_reset_n,
+  output logic        reset_settled,
   output config_t     registers,
   output logic        update_request,
   output logic        clear_sticky_request,
@@ -108,19 +111,24 @@ module ahb_regs
   localparam logic [9:0] WORD_ZONE         = ADDR_ZONE[11:2];
   localparam logic [9:0] WORD_BAYER        = ADDR_BAYER[11:2];
 
-  // Delayed configuration reset
-  logic [1:0] clear_delay;
-  logic       config_reset_n;
+  // Registered fabric reset and the delayed configuration clear
+  // hresetn may assert at any point of the cycle, so one flop samples it and both the handshake
+  // and the field clear take it from there. Flops that sampled the port apart could see the
+  // assertion an edge apart, and req could then fall only one cycle before the fields clear.
+  logic [2:0] clear_delay;
 
   always_ff @(posedge hclk) begin
-    clear_delay <= {clear_delay[0], hresetn};
+    clear_delay <= {clear_delay[1:0], hresetn};
   end
 
-  // The fields load their reset values on the edges that see clear_delay[1] low. The first is two
-  // cycles after the edge that clears req, and the last is the second edge after hresetn rises.
-  // Test mode takes the reset straight from the port, without the delay. The wait states over the
-  // clear read the flop itself, so that no path runs from the port through this choice to hreadyout.
-  assign config_reset_n = test_mode ? hresetn : clear_delay[1];
+  // The handshake clears on the edges that see clear_delay[0] low, and the fields load their reset
+  // values on the edges that see clear_delay[2] low, two cycles later. The last is the third edge
+  // after hresetn rises. Test mode takes both resets straight from the port, without the delay.
+  // The wait states over the clear read the flops themselves, so that no path runs from the port
+  // through this choice to hreadyout.
+  assign handshake_reset_n = test_mode ? hresetn : clear_delay[0];
+  assign config_reset_n    = test_mode ? hresetn : clear_delay[2];
+  assign reset_settled     = &clear_delay;
 
   // Address phase
   logic [9:0] address_word;
@@ -148,8 +156,9 @@ module ahb_regs
   logic       data_update;
   logic [9:0] data_word;
 
-  // Every flop that reaches hrdata, hreadyout or hresp takes hresetn synchronously. Through a clear
-  // pin, the path from the port to these outputs would need both 10 ns port budgets at once.
+  // Every flop that reaches hrdata, hreadyout or hresp takes hresetn synchronously, but the reset
+  // flag of the response below. Through a clear pin, the path from the port to these outputs would
+  // need both 10 ns port budgets at once.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       data_valid <= 1'b0;
@@ -177,6 +186,8 @@ module ahb_regs
   // Data phase response
   logic config_write;
   logic refuse;
+  logic data_ready;
+  logic data_error;
   logic error_first;
   logic error_second;
   logic complete;
@@ -186,26 +197,44 @@ module ahb_regs
   assign refuse       = data_size_error || (config_write && update_busy);
 
   always_comb begin
-    hreadyout   = 1'b1;
-    hresp       = 1'b0;
+    data_ready  = 1'b1;
+    data_error  = 1'b0;
     error_first = 1'b0;
     complete    = 1'b0;
     if (data_valid) begin
       if (error_second) begin
-        hresp = 1'b1;
-      end else if (!clear_delay[1]) begin
-        hreadyout = 1'b0;
+        data_error = 1'b1;
+      end else if (!reset_settled) begin
+        data_ready = 1'b0;
       end else if (refuse) begin
-        hreadyout   = 1'b0;
-        hresp       = 1'b1;
+        data_ready  = 1'b0;
+        data_error  = 1'b1;
         error_first = 1'b1;
       end else if (config_write && reload_busy) begin
-        hreadyout = 1'b0;
+        data_ready = 1'b0;
       end else begin
         complete = 1'b1;
       end
     end
   end
+
+  // Response in reset
+  // hresetn can assert between edges, in a wait state or an ERROR, and the bus must see hreadyout
+  // high and hresp low from then on. A flag that the port clears directly overrides the data phase
+  // until the first edge after the release. The path from the port through its clear to the outputs
+  // is asynchronous and is not timed.
+  logic bus_released;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_released <= 1'b0;
+    end else begin
+      bus_released <= 1'b1;
+    end
+  end
+
+  assign hreadyout = data_ready || !bus_released;
+  assign hresp     = data_error && bus_released;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

@@ -11,6 +11,9 @@ module cfg_sync
   // Fabric side
   input  logic    hclk,
   input  logic    hresetn,
+  input  logic    handshake_reset_n,
+  input  logic    config_reset_n,
+  input  logic    reset_settled,
   input  config_t registers,
   input  logic    update_request,
   input  logic    clear_sticky_request,
@@ -23,7 +26,6 @@ module cfg_sync
   input  logic    pix_clk,
   input  logic    pix_rst_n,
   input  logic    scan_en,
-  input  logic    test_mode,
   input  logic    capture_window,
   output config_t shadow,
   output logic    shadow_loaded,
@@ -36,34 +38,20 @@ module cfg_sync
   logic reload_request;
   logic snapshot_ack;
 
-  // Fabric reset settling, the same delay as the configuration fields
-  logic [1:0] settle_delay;
-  logic       settled;
-  logic       config_reset_n;
-
-  always_ff @(posedge hclk) begin
-    settle_delay <= {settle_delay[0], hresetn};
-  end
-
-  // Both delay flops must have seen hresetn high, because after a one-cycle pulse the second
-  // one is still high on the first edges after release.
-  assign settled        = &settle_delay;
-  assign config_reset_n = test_mode ? hresetn : settle_delay[1];
-
   // Fabric side of the configuration handshake
   logic ack_seen;
   logic reload_seen;
 
   sync_2ff u_sync_ack (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (handshake_reset_n),
     .d     (config_ack),
     .q     (ack_seen)
   );
 
   sync_2ff u_sync_reload (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (handshake_reset_n),
     .d     (reload_request),
     .q     (reload_seen)
   );
@@ -79,7 +67,7 @@ module cfg_sync
   // The busy flags reach hreadyout and hrdata, so they are built from flops with a synchronous
   // reset alone. The acknowledge gets one more flop for them, since its synchronizer keeps a clear.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!handshake_reset_n) begin
       ack_held <= 1'b0;
     end else begin
       ack_held <= ack_seen;
@@ -89,15 +77,15 @@ module cfg_sync
   assign handshake_active = req || req_waiting || ack_seen;
   assign handshake_busy   = req || req_waiting || ack_held;
 
-  // The synchronizers read 0 for two cycles after hresetn whatever the pixel side holds, so
-  // neither handshake starts anything until it has settled.
-  assign reload_grant = reload_seen && !handshake_active && !dirty && settled;
+  // The synchronizers read 0 for two cycles after their reset whatever the pixel side holds, so
+  // neither handshake starts anything until the reset has settled.
+  assign reload_grant = reload_seen && !handshake_active && !dirty && reset_settled;
 
   // An acknowledge still high from before hresetn belongs to no update of software's, so it is
   // handled like a reload and a write meeting it waits instead of getting ERROR. An UPDATE can
   // still meet it in the cycle before ack_held shows it, and then req waits for it to fall.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!handshake_reset_n) begin
       req           <= 1'b0;
       req_waiting   <= 1'b0;
       reload_active <= 1'b1;
@@ -140,19 +128,18 @@ module cfg_sync
 
   sync_2ff u_sync_snap_ack (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (handshake_reset_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_seen)
   );
 
-  // snapshot_req resets synchronously too, because a path from hresetn through a clear pin into
-  // the pixel-side synchronizer could not meet the crossing bound.
+  // snapshot_req takes the synchronous reset of req
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!handshake_reset_n) begin
       snapshot_req <= 1'b0;
     end else if (snapshot_ack_seen) begin
       snapshot_req <= 1'b0;
-    end else if (settled) begin
+    end else if (reset_settled) begin
       snapshot_req <= 1'b1;
     end
   end

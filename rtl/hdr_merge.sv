@@ -486,6 +486,9 @@ module hdr_merge
   );
 
   // Registers and the configuration crossing
+  logic    handshake_reset_n;
+  logic    config_reset_n;
+  logic    reset_settled;
   config_t registers;
   logic    update_request;
   logic    clear_sticky_request;
@@ -516,6 +519,9 @@ module hdr_merge
     .hrdata               (hrdata),
     .hreadyout            (hreadyout),
     .hresp                (hresp),
+    .handshake_reset_n    (handshake_reset_n),
+    .config_reset_n       (config_reset_n),
+    .reset_settled        (reset_settled),
     .registers            (registers),
     .update_request       (update_request),
     .clear_sticky_request (clear_sticky_request),
@@ -528,6 +534,9 @@ module hdr_merge
   cfg_sync u_cfg (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .handshake_reset_n    (handshake_reset_n),
+    .config_reset_n       (config_reset_n),
+    .reset_settled        (reset_settled),
     .registers            (registers),
     .update_request       (update_request),
     .clear_sticky_request (clear_sticky_request),
@@ -538,7 +547,6 @@ module hdr_merge
     .pix_clk              (pix_clk),
     .pix_rst_n            (pix_reset_n),
     .scan_en              (scan_en),
-    .test_mode            (test_mode),
     .capture_window       (capture_window),
     .shadow               (shadow),
     .shadow_loaded        (shadow_loaded),

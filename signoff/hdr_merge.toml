@@ -93,13 +93,14 @@ reason = "four-phase request levels from hclk, for the configuration and the sta
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.config_ack", "u_cfg.reload_request", "u_cfg.snapshot_ack"]
-reason = "four-phase acknowledge and reload request levels from pix_clk"
+gated_by = ["u_regs.clear_delay"]
+reason = "four-phase acknowledge and reload request levels from pix_clk; their hclk stages are cleared by the registered copy of hresetn, which also clears the handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.registers", "u_cfg.clear_sticky_held"]
 to = ["u_cfg.shadow", "u_cfg.shadow_clear_sticky"]
-reason = "configuration fields are held while req or ack is high and loaded into the shadow only on the synchronized request"
+reason = "configuration fields are held while req or ack is high and loaded into the shadow only on the synchronized request; at hresetn, req and the field clear come from one registered copy of the reset two hclk cycles apart, so the pixel side has seen req fall before the fields change"
 
 [[crossing]]
 scheme = "qualified"
