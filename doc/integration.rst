@@ -124,7 +124,7 @@ Resets
 
 ``pix_rst_n`` may be asserted at any time, with no relation to ``pix_clk``, and is released inside the block through a two-flop synchronizer. A pixel reset alone clears the pixel pipeline, the fitter, the solver and both table valid flags, takes the output idle at once and discards beats until the configuration has been reloaded from the registers and the next ``rd_sof`` arrives. The register interface keeps working through it, and an update that was in flight completes as the reload.
 
-``hresetn`` must be synchronous to ``hclk``, as AMBA requires, with ``hclk`` running while it is low, and must stay low for at least two ``hclk`` cycles, because the block's AHB front end takes it as a synchronous reset and the delay chain of the configuration clear has no reset of its own. A fabric reset alone returns the registers to their reset values two cycles after it begins, holds transfers with wait states for two cycles after it ends, and leaves the pixel side merging on the configuration it already holds.
+``hresetn`` may be asserted at any time and must be released synchronously to ``hclk``, as AMBA 3 AHB-Lite allows (Clock and reset), with ``hclk`` running while it is low. It must stay low for at least two ``hclk`` cycles, because the block's AHB front end takes it as a synchronous reset and the delay chain of the configuration clear has no reset of its own. ``hreadyout`` is high and ``hresp`` low from the assertion on. A fabric reset alone returns the registers to their reset values three ``hclk`` edges after the first edge that samples it, holds transfers with wait states for three cycles after it ends, and leaves the pixel side merging on the configuration it already holds.
 
 Port timing
 -----------

@@ -86,7 +86,7 @@ Ports
      - 1
      - ``hclk``
      - west
-     - fabric reset, active low, synchronous to ``hclk``
+     - fabric reset, active low, asserted at any time, released synchronously to ``hclk``
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hwdata[31:0]``
      - in
      -
@@ -114,7 +114,7 @@ Ports
 
 While ``px_valid`` is low the four markers are low and ``px_data`` holds the last merged beat, or 0 after a pixel reset, so the output bus does not toggle between beats. Outside a read data phase ``hrdata`` carries no meaning either. No control output (``px_valid``, the markers, ``hreadyout``, ``hresp``) is ever unknown once both resets have been applied.
 
-``pix_rst_n`` may be asserted at any time. ``hresetn`` must stay low for at least two ``hclk`` cycles, so that two rising edges of a running ``hclk`` sample it low, and a one-cycle pulse is not a valid input.
+``pix_rst_n`` may be asserted at any time, and so may ``hresetn``, which is released synchronously to ``hclk``. From the assertion of ``hresetn`` on, ``hreadyout`` is high and ``hresp`` low. ``hresetn`` must stay low for at least two ``hclk`` cycles, so that two rising edges of a running ``hclk`` sample it low, and a one-cycle pulse is not a valid input.
 
 In the RTL the scan outputs are tied low. Scan is inserted after the floorplan and the chains are stitched by location.
 
@@ -307,7 +307,7 @@ Every transfer completes in its data phase with OKAY and no wait state, except i
      - ERROR, not performed
    * - write to a cfg register during an automatic reload after ``pix_rst_n``
      - wait states until the handshake is idle, then performed with OKAY
-   * - any transfer whose data phase falls within two ``hclk`` cycles after ``hresetn`` is released
+   * - any transfer whose data phase falls within three ``hclk`` cycles after ``hresetn`` is released
      - wait states until that window ends, then performed with OKAY
    * - read of an unmapped address, write to an unmapped or read-only address
      - OKAY, read data 0, write ignored
@@ -333,7 +333,7 @@ Where requests meet
    * - ``pix_rst_n`` after software has written some cfg registers without ``UPDATE``
      - no reload until ``UPDATE`` is written; nothing is merged until then
    * - ``hresetn`` while ``req`` is high
-     - ``req`` falls at the first ``hclk`` edge of the reset; fields clear two cycles later, after the pixel side has seen ``req`` fall; the shadow keeps its values
+     - ``req`` falls at the second ``hclk`` edge of the reset, at whatever point of the cycle it is asserted; fields clear two cycles later, after the pixel side has seen ``req`` fall; the shadow keeps its values
    * - the merge's fetches and the solver's reads of the active table
      - the merge goes first and the solver waits
    * - the fitter's last flush and the solver on the banks

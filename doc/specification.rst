@@ -154,7 +154,7 @@ A row's first zone is fetched twice, when the row state moves on and again when 
 
 Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more each always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
 
-Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch, of the new row's entries. A clear and a second entry on the same edge leave the flag clear. No fetch is in flight at a table swap, because the swap needs the solve that follows ``rd_eof``, which takes thousands of cycles.
+Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 3, with s the edge that samples the ``rd_sof`` beat. That is a cycle after the swap itself, because the last OV beat of the frame before can load the lanes as late as that edge. A shadow capture clears them at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch, of the new row's entries. A clear and a second entry on the same edge leave the flag clear. A fetch that read the old table can still be in flight at a swap, when the solve ended during the frame before. The row fetch that the ``rd_sof`` beat starts reads the new table and writes both entries by edge s + 9, before the first OV beat of a frame that keeps the readout rule loads the lanes.
 
 A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. A set holds gains formed when each entry is written, from the table or from the nominal registers as they were then. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. A frame with the bit set may have zones merged with other gains, and software can discard it. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
 
@@ -184,7 +184,7 @@ Sums are kept in two 512 x 64 banks, ``u_fb_lg`` for the LG-to-HG fit and ``u_fb
 Frames fitted and not fitted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame is fitted when, at its ``rd_sof``, ``FIT_ENABLE`` is set, the solver is idle and the banks are clear. Otherwise it is merged but not fitted, and ``FRAME_NOT_FITTED`` is set if ``FIT_ENABLE`` is set. The banks are not clear after ``pix_rst_n`` (the fitter clears them in 512 cycles, whether ``FIT_ENABLE`` is set or not) or after a fitted frame that ended with no ``rd_eof`` (a new ``rd_sof`` came first, and the fitter clears them then). After the ``rd_eof`` of a fitted frame, once its last flush has finished, the solver runs.
+A frame is fitted when, at its ``rd_sof``, ``FIT_ENABLE`` is set, the solver is idle and the banks are clear. The solver counts as idle only if it has finished by the edge at which that ``rd_sof`` swaps the tables, so a frame is fitted only together with the swap of a table that is ready, and a solve that ends later leaves the frame unfitted and its table waiting for the next ``rd_sof``. Otherwise it is merged but not fitted, and ``FRAME_NOT_FITTED`` is set if ``FIT_ENABLE`` is set. The banks are not clear after ``pix_rst_n`` (the fitter clears them in 512 cycles, whether ``FIT_ENABLE`` is set or not) or after a fitted frame that ended with no ``rd_eof`` (a new ``rd_sof`` came first, and the fitter clears them then). After the ``rd_eof`` of a fitted frame, once its last flush has finished, the solver runs.
 
 Ratio solving
 -------------
@@ -219,7 +219,7 @@ The configuration registers are written on ``hclk`` and used on ``pix_clk`` thro
 
 While ``req`` or ``ack`` is high, ``UPDATE[0]`` reads 1 (busy). A write to a configuration register or to ``UPDATE`` while busy gets an ERROR and is not performed. The decision is taken in the data phase, so it also covers a write directly after the ``UPDATE`` write. ``UPDATE[2]`` (dirty) is set by every accepted configuration write and cleared by a write to ``UPDATE[0]``.
 
-After ``pix_rst_n`` the pixel side asks for a reload of its shadow on its own. The request waits while the dirty bit is set, so a half-written set is never loaded, and is granted when software writes ``UPDATE``. The pixel side merges nothing until the shadow is loaded. A configuration write that meets an automatic reload in progress is held with wait states until the handshake is idle and is then performed, so software that started no update never sees an ERROR. The reload takes about ten ``hclk`` cycles, because the pixel side has no frame in progress after reset. The sticky ``RELOADED`` bit records the reload.
+After ``pix_rst_n`` the pixel side asks for a reload of its shadow on its own. The request waits while the dirty bit is set, so a half-written set is never loaded, and is granted when software writes ``UPDATE``. The pixel side merges nothing until the shadow is loaded. A configuration write that meets an automatic reload in progress is held with wait states until the handshake is idle and is then performed, so software that started no update never sees an ERROR. The reload takes about ten ``hclk`` cycles whatever readout does, because after reset the pixel side has no frame in progress and discards every beat until the shadow is loaded. The sticky ``RELOADED`` bit records the reload.
 
 Status
 ~~~~~~
@@ -231,12 +231,12 @@ Resets
 
 ``pix_rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``pix_clk``. It clears the pixel pipeline, the row state, the frame count, the active table index (table 0), the fitter accumulators, the solver, both table valid flags, the sticky bits and the shadow's loaded flag. The shadow keeps its values but is marked unloaded, the output goes idle (``px_valid`` low) at once, and beats are discarded until the reload and the next ``rd_sof``. The ``hclk`` side keeps working: registers keep their values, and an UPDATE that was in flight completes when the pixel side returns, as its reload. The line buffers, weight buffers, fitter banks and tables are SRAMs and are not cleared, except the fitter banks, which the fitter clears after reset.
 
-``hresetn`` is synchronous to ``hclk`` by the AMBA convention and resets the ``hclk`` domain directly, with no synchronizer. The flops whose values reach ``hrdata``, ``hreadyout`` or ``hresp`` take it as a synchronous reset, so no path runs from the reset pin through a clear to an output, and the synchronizers take it as an asynchronous reset whose release is timed as recovery and removal. ``hclk`` must run while ``hresetn`` is low. The reset clears ``req`` at its first ``hclk`` edge, and the configuration fields two ``hclk`` cycles later, which is longer than the pixel side takes to see ``req`` fall. The fields stay at their reset values until two cycles after ``hresetn`` is released, and a transfer whose data phase falls in that window is held with wait states until it ends, so the first write after reset is stored. The pixel side keeps merging on its shadow throughout. After a reset of either side alone the four-phase levels return to idle, and a handshake that was in flight either completes or is repeated.
+``hresetn`` may be asserted asynchronously and is released synchronously to ``hclk``, as AMBA 3 AHB-Lite allows (Clock and reset). ``hclk`` must run while it is low. From the assertion on, ``hreadyout`` is high and ``hresp`` low, through a flag that the port clears directly. The other flops whose values reach ``hrdata``, ``hreadyout`` or ``hresp`` take the reset synchronously. One flop samples ``hresetn``, and the handshake and the configuration fields take their reset from that registered copy. The ``hclk`` synchronizers clear as soon as the copy falls, ``req`` and the other handshake levels at the next edge, and the fields two ``hclk`` cycles after ``req``, which is longer than the pixel side takes to see ``req`` fall, at whatever point of the cycle the reset is asserted. The fields stay at their reset values until the third ``hclk`` edge after ``hresetn`` is released, and a transfer whose data phase falls in that window is held with wait states until it ends, so the first write after reset is stored. The pixel side keeps merging on its shadow throughout. After a reset of either side alone the four-phase levels return to idle, and a handshake that was in flight either completes or is repeated.
 
 Test mode and scan
 ------------------
 
-The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,247) is a scan flop in one of eight chains, and the 138 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the delayed configuration clear is bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
+The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,247) is a scan flop in one of eight chains, and the 138 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the registered copy of ``hresetn`` and its delay chain are bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
 
 Clock gating and idle power
 ---------------------------
