@@ -54,6 +54,8 @@ BANK_CLEAR_CYCLES = 512
 SOLVE_MIN_CYCLES = 2000
 SOLVE_MAX_CYCLES = 23040
 RELOAD_CYCLES = 200
+RESET_SYNC_EDGES = 2
+SOLVE_END_OPEN = 4
 
 # Ratio fetch timing, in edges
 FETCH_WRITE = 6
@@ -313,12 +315,21 @@ class RowGainSet:
         self.row_changes = self.row_changes[-3:] + [sampled]
         self._add(sampled.plus(ROW_CLEAR), "clear", None)
 
-    def swap(self, sampled):
-        """Table swap at the rd_sof beat sampled at edge `sampled`."""
+    def swap(self, sampled, last_ov=None):
+        """Table swap at the rd_sof beat sampled at edge `sampled`; last_ov samples the previous frame's last OV beat."""
         clear = sampled.plus(SWAP_CLEAR)
-        for edge, kind, _ in self.pending:
-            if kind == "write" and compare(clear, edge, "fetch against a table swap") >= 0:
-                raise UnsupportedStep("row fetch in flight across a table swap")
+        if last_ov is not None:
+            # The clear never comes before the lane load of the previous frame's last OV beat
+            load = last_ov.plus(LOAD_DELAY)
+            if compare(clear, load, "table swap against the last lane load") > 0:
+                clear = load
+        for index, (edge, kind, data) in enumerate(self.pending):
+            if kind in ("write", "set") and compare(clear, edge, "fetch against a table swap") >= 0:
+                # Which table a fetch in flight across the swap reads is not given
+                if kind == "write":
+                    self.pending[index] = (edge, "write", (data[0], "open"))
+                else:
+                    self.pending[index] = (edge, "open", None)
         self._add(clear, "clear", None)
 
     def capture(self, zone_row_moved):
@@ -381,19 +392,24 @@ class RowGainSet:
 
             clear = False
             set_flag = False
+            open_flag = False
             for _, kind, data in group:
                 if kind == "write":
                     parity, entry = data
                     self.entries[parity] = entry
                 elif kind == "clear":
                     clear = True
+                elif kind == "open":
+                    open_flag = True
                 elif not self._stale(data):
                     set_flag = True
-            if clear and set_flag:
+            if clear and (set_flag or open_flag):
                 # Which of a clear and a second entry on one edge wins is not given
                 self.flag = "open"
             elif clear:
                 self.flag = False
+            elif open_flag:
+                self.flag = "open"
             elif set_flag:
                 self.flag = True
 
@@ -420,9 +436,12 @@ class RowGainSet:
 class HdrMerge:
     """The whole block: hclk registers, pixel-side shadow, merge, fitter and solver."""
 
-    def __init__(self, fit_lanes=1, trace=False):
+    def __init__(self, fit_lanes=1, trace=False, solve_end_outcomes=None):
+        """solve_end_outcomes gives, for each frame start within SOLVE_END_OPEN cycles of a solve's end, whether
+        the solve has finished there (True) or still runs (False)."""
         assert 1 <= fit_lanes <= 4
         self.fit_lanes = fit_lanes
+        self.solve_end_outcomes = iter(solve_end_outcomes) if solve_end_outcomes is not None else None
         self.trace = [] if trace else None
         self.registers = FabricRegisters()
         self.shadow = Config.reset()
@@ -434,7 +453,10 @@ class HdrMerge:
 
     # Resets
 
-    def pixel_reset(self, now):
+    def pixel_reset(self, now, cycles=None):
+        """pix_rst_n low from the step at `now` for `cycles` edges; with cycles known, the beats that the
+        reset synchronizer still holds in reset are discarded."""
+        self.reset_hold = None if cycles is None else now.plus(cycles + 1 + RESET_SYNC_EDGES)
         self.loaded = False
         self.reload_pending = True
         self.reload_time = None
@@ -456,9 +478,12 @@ class HdrMerge:
         self.bank_clear_start = now
 
         self.solve_start = None
+        self.solve_end = None
+        self.solve_end_offset = None
         self.solve_result = None
         self.ready = False
         self.valid = [False, False]
+        self.last_ov = None
         self.sticky = 0
         self.sticky_open = 0
         self.row_set = RowGainSet()
@@ -539,6 +564,10 @@ class HdrMerge:
     def _settle_solver(self, now):
         if self.solve_start is None:
             return
+        if self.solve_end is not None:
+            if compare(now, self.solve_end, "solver against its known end") <= 0:
+                self._finish_solve()
+            return
         low = now.low - self.solve_start.low
         high = now.high - self.solve_start.high
         if low > SOLVE_MAX_CYCLES:
@@ -565,8 +594,34 @@ class HdrMerge:
                                 config.smooth_shift, config.ratio_min, config.ratio_max)
             result.append(ratio << 16 | gain)
         self.solve_start = now
+        self.solve_end = None
         self.solve_result = result
         self.bank_state = "solving"
+
+    def frame_at_solve_end(self, offset):
+        """The next beat is an rd_sof sampled `offset` cycles after the edge of the running solve's last table write."""
+        if self.solve_start is None:
+            raise UnsupportedStep("frame start at a solve's end with no solve running")
+        self.solve_end_offset = offset
+
+    def _solve_end_race(self, now):
+        """Decides a frame start placed against the end of the running solve."""
+        offset = self.solve_end_offset
+        self.solve_end_offset = None
+        if offset > SOLVE_END_OPEN:
+            finished = True
+        elif offset < -SOLVE_END_OPEN:
+            finished = False
+        elif self.solve_end_outcomes is None:
+            # Neither the edges from the last table write to the ready flag nor those from the rd_sof beat
+            # to the frame's decisions are given
+            raise UnsupportedStep(f"frame start {offset} cycles from a solve's end: finished or not is open")
+        else:
+            finished = next(self.solve_end_outcomes)
+        if finished:
+            self._finish_solve()
+        else:
+            self.solve_end = now.plus(-offset)
 
     def _finish_solve(self):
         if self.solve_start is None:
@@ -576,6 +631,7 @@ class HdrMerge:
         self.valid[inactive] = True
         self.ready = True
         self.solve_start = None
+        self.solve_end = None
         self.solve_result = None
         self.banks = empty_banks()
         self.bank_state = "clear"
@@ -594,13 +650,16 @@ class HdrMerge:
             if not at_least(self.reload_time, now, RELOAD_CYCLES, "rd_sof after the automatic reload"):
                 raise TimingAmbiguity("rd_sof too soon after the automatic reload")
             self.reload_time = None
-        self._settle_solver(now)
+        if self.solve_end_offset is not None:
+            self._solve_end_race(now)
+        else:
+            self._settle_solver(now)
         # The return to row 0 is a row change unless the row state already had row 0's zone row and parity
         config = self.shadow
         if self.row & 1 or zone_of(self.row, 0, config.zone_width, config.zone_height) >= 8:
             self.row_set.row_change(now)
         if self.ready:
-            self.row_set.swap(now)
+            self.row_set.swap(now, self.last_ov)
             self.active = 1 - self.active
             self.ready = False
         if self.fitting:
@@ -653,7 +712,8 @@ class HdrMerge:
             if entry is None:
                 raise UnsupportedStep("lanes loaded from row gain registers that no fetch has written since reset")
             if entry == "open":
-                raise UnsupportedStep("lanes loaded from a row set that a new zone height may have fetched again")
+                raise UnsupportedStep("lanes loaded from a row set entry whose source is not given (a new zone "
+                                      "height, or a fetch in flight across a table swap)")
         return entries
 
     def _end_frame(self, now):
@@ -675,6 +735,12 @@ class HdrMerge:
         """One beat with rd_valid high. Returns the merged beat for a merged OV beat, else None.
 
         A merged beat is a dict with the four pixels and the output markers."""
+        if self.reset_hold is not None:
+            if compare(now, self.reset_hold, "beat against the pixel reset's release") > 0:
+                return None
+            self.reset_hold = None
+        if self.solve_end_offset is not None and not sof:
+            raise UnsupportedStep("a frame start at a solve's end must come with the next beat")
         if not self.loaded:
             return None
         if sof:
@@ -720,6 +786,7 @@ class HdrMerge:
         return merged
 
     def _merge(self, now, beat_index, samples, sol, eol, eof):
+        self.last_ov = now
         config = self.shadow
         row = self.row
         zone = zone_of(row, beat_index, config.zone_width, config.zone_height)

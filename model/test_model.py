@@ -8,8 +8,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hdr_model import (  # noqa: E402
-    CONTROL, GAINS_LATE, HG, LG, NOMINAL, OV, SMOOTH_SHIFT, ZONE, Config, HdrMerge, LaneFront, Time, blend,
-    filter_weight, in_band, lane_back, ov_gain, solve_ratio, zone_of,
+    CONTROL, FRAME_NOT_FITTED, GAINS_LATE, HG, LG, NOMINAL, OV, SMOOTH_SHIFT, ZONE, Config, HdrMerge, LaneFront,
+    Time, UnsupportedStep, blend, filter_weight, in_band, lane_back, ov_gain, solve_ratio, zone_of,
 )
 
 # Pulsed LED seen by OV only (Merge arithmetic, example)
@@ -168,6 +168,72 @@ class FetchExamples(unittest.TestCase):
                          ([2, 3, 2, 3], True))
         self.assertEqual(self.last_row_gains(self.FULL_ROW, self.ONE_BEAT_ROW, self.spaced_row(4)),
                          ([32, 3, 32, 3], True))
+
+
+class FrameStartExamples(unittest.TestCase):
+    """Frame starts just after a pixel reset, one cycle after rd_eof with a table swap, and at a solve's end.
+
+    Zones are 16 beats by 2 rows; the fitted frames have 2 rows of 16-beat reads."""
+
+    BEATS = 16
+
+    def loaded_model(self, control, outcomes=None):
+        model = HdrMerge(solve_end_outcomes=outcomes)
+        model.write(CONTROL, control, None)
+        model.write(ZONE, 0x0002_0010, None)
+        model.update(Time(100, 100))
+        return model
+
+    def drive(self, model, cycle, reads, sof=True, eof=True):
+        """Rows of (HG, LG, OV) read lengths from `cycle` on; returns the next cycle."""
+        for row, lengths in enumerate(reads):
+            for capture, beats in zip((HG, LG, OV), lengths):
+                for beat in range(beats):
+                    last = beat == beats - 1
+                    model.beat(Time(cycle, cycle), capture, [800, 801, 802, 803], sol=beat == 0, eol=last,
+                               sof=sof and row == 0 and capture == HG and beat == 0,
+                               eof=eof and row == len(reads) - 1 and capture == OV and last)
+                    cycle += 1
+        return cycle
+
+    def test_rd_sof_held_in_reset_is_discarded(self):
+        # pix_rst_n low for 2 edges from the step at cycle 1000: the beats of cycles 1003 and 1004 are
+        # sampled while the synchronizer still holds the pixel side in reset
+        model = self.loaded_model(0)
+        model.pixel_reset(Time(1000, 1000), 2)
+        frames = model.frame_count
+        self.drive(model, 1003, [(self.BEATS,) * 3] * 2)
+        self.assertEqual(model.frame_count, frames)
+        self.assertFalse(model.merging)
+
+    def test_swap_one_cycle_after_a_one_beat_ov_read(self):
+        # The second frame starts during the first one's solve, which ends after its row 0. The swap at the
+        # beat after its one-beat OV read clears the flags only after that beat has loaded the lanes.
+        model = self.loaded_model(3)
+        cycle = self.drive(model, 1000, [(self.BEATS,) * 3] * 2)
+        cycle = self.drive(model, cycle, [(self.BEATS,) * 3], eof=False)
+        model.wait_solver(Time(cycle, cycle))
+        cycle = self.drive(model, cycle + 20000, [(self.BEATS, self.BEATS, 1)], sof=False)
+        self.assertTrue(model.ready)
+        self.drive(model, cycle, [(self.BEATS,) * 3] * 2)
+        self.assertFalse(model.ready)
+        self.assertFalse(model.sticky & GAINS_LATE)
+
+    def frame_at_solve_end(self, offset, outcomes=None):
+        model = self.loaded_model(3, outcomes)
+        cycle = self.drive(model, 1000, [(self.BEATS,) * 3] * 2)
+        model.frame_at_solve_end(offset)
+        active = model.active
+        self.drive(model, cycle + 10000 + offset, [(self.BEATS,) * 3] * 2)
+        return model.active != active, not model.sticky & FRAME_NOT_FITTED
+
+    def test_frame_start_at_a_solve_end(self):
+        self.assertEqual(self.frame_at_solve_end(-5), (False, False))
+        self.assertEqual(self.frame_at_solve_end(5), (True, True))
+        self.assertEqual(self.frame_at_solve_end(-2, [True]), (True, True))
+        self.assertEqual(self.frame_at_solve_end(-2, [False]), (False, False))
+        with self.assertRaises(UnsupportedStep):
+            self.frame_at_solve_end(-2)
 
 
 class SolverExamples(unittest.TestCase):
