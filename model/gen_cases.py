@@ -32,6 +32,10 @@ STATUS_LAG = 100
 STATUS_VALID_BOTH = 0x6
 ALL_STICKY = 0x3F
 
+# Wait states allowed to a write that meets the reload after pix_rst_n, three times the ten hclk cycles
+# that the reload takes
+RELOAD_WAIT_LIMIT = 30
+
 
 class Script:
     """Stimulus lines and expected beats, written while the model runs the same steps."""
@@ -481,6 +485,24 @@ def case_reset_pix():
     drive_frame(script, frame())
     settle(script)
     drive_frame(script, frame())
+    script.check(STICKY, GAINS_LATE, expect=0)
+
+    # A short reset, then a frame of 12 rows of reads back to back from the first edge after the release,
+    # all discarded. The reload must not wait for a pause in readout, so the write that meets it is held
+    # only briefly.
+    script.idle(200)
+    script.pixel_reset(2)
+    written_black = new_black[HG][0] + 6
+    script.write_during_reload(black_address(HG, 0), written_black, delay=5, limit=RELOAD_WAIT_LIMIT)
+    drive_frame(script, scene_frame(sensor, 12, 64, geometry, Texture(rng, 60, 200000)))
+    script.idle(200)
+    script.check(UPDATE, 0x4, expect=0x4)
+    script.check(black_address(HG, 0), 0xFFF, expect=written_black)
+    script.update()
+    script.check(STICKY, RELOADED | GAINS_LATE, expect=RELOADED)
+    sensor.black = ([written_black] + new_black[HG][1:], new_black[LG], new_black[OV])
+    drive_frame(script, frame())
+    script.idle(100)
     script.check(STICKY, GAINS_LATE, expect=0)
     return script
 
