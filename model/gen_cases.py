@@ -827,9 +827,25 @@ def case_fit():
     return script
 
 
+SOLVE_END_OFFSETS = range(-4, 1)
+
+
 def case_solver():
+    """Built once for each pattern of outcomes at the frame starts against a solve's end, which the
+    specification leaves open, and every pattern must give the same files."""
+    count = len(SOLVE_END_OFFSETS)
+    patterns = ([True] * count, [False] * count, [index % 2 == 0 for index in range(count)],
+                [index % 2 == 1 for index in range(count)])
+    scripts = [solver_script(pattern) for pattern in patterns]
+    for other in scripts[1:]:
+        if other.stimulus != scripts[0].stimulus or other.expected != scripts[0].expected:
+            raise AssertionError("case intent: the frames at a solve's end depend on whether it had finished")
+    return scripts[0]
+
+
+def solver_script(solve_end_outcomes):
     rng = random.Random(808)
-    script = Script()
+    script = Script(solve_end_outcomes=solve_end_outcomes)
     geometry = Geometry(16, 2, 0)
     start(script, {**black_settings(BLACK_A), ZONE: zone_value(16, 2), CONTROL: 3})
     sensor = Sensor(rng, BLACK_A, gain_table(rng, 4.0, 0.1), gain_table(rng, 16.0, 0.1))
@@ -864,6 +880,31 @@ def case_solver():
     settle(script)
     drive_frame(script, frame())
     script.check(STICKY, ALL_STICKY, expect=0)
+
+    # The rd_sof of a frame of 2 rows of 20 beats swept from 4 cycles before to the end of the solve of
+    # the same frame before it. Either that frame is fitted and the tables swap, or neither, and the next
+    # frame, 300 cycles later, puts both cases back in the same state. The scene is dark enough that
+    # every pixel merges as HG alone on either table.
+    settle(script)
+    script.keep_solve_length()
+    dark_sensor = Sensor(rng, BLACK_A, gain_table(rng, 4.4, 0.03), gain_table(rng, 16.0, 0.03))
+    dark = scene_frame(dark_sensor, 2, 20, geometry, Texture(rng, 300, 650))
+    for offset in SOLVE_END_OFFSETS:
+        drive_frame(script, dark)
+        script.frame_at_solve_end(offset)
+        drive_frame(script, dark)
+        script.idle(STATUS_LAG)
+        script.check(STATUS, STATUS_LOADED | STATUS_VALID_BOTH, expect=STATUS_LOADED | STATUS_VALID_BOTH)
+        script.idle(300)
+        drive_frame(script, dark)
+        settle(script)
+        script.check(STICKY, FRAME_NOT_FITTED | GAINS_LATE, expect=FRAME_NOT_FITTED)
+        script.update(clear_sticky=True)
+
+    # A bright frame on the last table, which a solve that wrote the table in use would leave stale
+    drive_frame(script, scene_frame(dark_sensor, 2, 20, geometry, Texture(rng, 60, 250000)))
+    script.idle(200)
+    script.check(STICKY, ALL_STICKY, expect=SEGMENT_DROPPED)
     return script
 
 
