@@ -953,6 +953,29 @@ def case_config():
     script.check(STICKY, ALL_STICKY, expect=GAINS_LATE)
     script.update(clear_sticky=True)
     script.check(STICKY, ALL_STICKY, expect=0)
+
+    # A table swap at an rd_sof one cycle after rd_eof. Each frame of 2 rows of 80 beats starts during the
+    # solve of the fitted frame before it, pauses after row 0 until that solve has ended, and ends with
+    # an OV read whose last beat opens a new zone (17 and 65 beats) or that is one beat long. The next
+    # frame's rd_sof follows at once and swaps the tables. Every row keeps the rule of 6 cycles, so
+    # GAINS_LATE stays 0.
+    settle(script)
+    configure(script, {ZONE: zone_value(16, 192)}, clear_sticky=False)
+    geometry.zone_width, geometry.zone_height = 16, 192
+    drive_frame(script, frame(beats=32, rows=2))
+    for last_beats in (17, 65, 1):
+        data = frame(beats=80, rows=2)
+        drive_read(script, data, 0, HG, sof=True)
+        drive_read(script, data, 0, LG)
+        drive_read(script, data, 0, OV)
+        script.wait_solver()
+        drive_read(script, data, 1, HG)
+        drive_read(script, data, 1, LG)
+        drive_read(script, data, 1, OV, length=last_beats, eof=True)
+        assert script.model.ready, "case intent: the next rd_sof swaps the tables"
+        drive_frame(script, frame(beats=24, rows=2))
+        script.check(STICKY, GAINS_LATE, expect=0)
+    script.check(STICKY, ALL_STICKY, expect=FRAME_NOT_FITTED | SEGMENT_DROPPED)
     return script
 
 
