@@ -542,6 +542,16 @@ def case_reset_fabric():
     drive_frame(script, frame())
     settle(script)
     script.check(STICKY, ALL_STICKY & ~RELOADED, expect=0)
+
+    # hresetn asserted between hclk edges in each cycle of an ERROR response
+    for error_cycle in (1, 2):
+        script.write(SAT_HG, 3800)
+        script.fabric_reset_in_error(THR_HL_BASE, error_cycle)
+        script.check(SAT_HG, 0xFFF, expect=4000)
+        script.check(UPDATE, 0x7, expect=0)
+    drive_frame(script, frame())
+    script.idle(100)
+    script.check(STICKY, GAINS_LATE, expect=0)
     return script
 
 
