@@ -112,7 +112,7 @@ Ports
      - west
      - scan chains 0 to 6 on ``pix_clk``, chain 7 on ``hclk``
 
-While ``px_valid`` is low the four markers are low and ``px_data`` holds the last merged beat, or 0 after a pixel reset, so the output bus does not toggle between beats. Outside a read data phase ``hrdata`` carries no meaning either. No control output (``px_valid``, the markers, ``hreadyout``, ``hresp``) is ever unknown once both resets have been applied.
+While ``px_valid`` is low the four markers are low and ``px_data`` holds the last merged beat, so the output bus does not toggle between beats. ``px_data`` is 0 from the assertion of ``pix_rst_n`` until the next merged beat. Outside a read data phase ``hrdata`` carries no meaning either. No control output (``px_valid``, the markers, ``hreadyout``, ``hresp``) is ever unknown once both resets have been applied.
 
 ``pix_rst_n`` may be asserted at any time. ``hresetn`` must stay low for at least two ``hclk`` cycles, so that two rising edges of a running ``hclk`` sample it low, and a one-cycle pulse is not a valid input.
 
@@ -137,13 +137,13 @@ All registers are 32 bits wide at word addresses. Bits not listed read 0 and ign
      - R/W
      - [0] busy / update, [1] clear sticky (write only), [2] dirty (read only)
      - 0
-     - writing 1 to bit 0 requests a configuration transfer; bit 0 reads 1 while ``req`` or ``ack`` is high
+     - writing 1 to bit 0 requests a configuration transfer, and bit 0 reads 1 while ``req`` or ``ack`` is high. Bit 2 is set by every accepted cfg write and cleared by writing 1 to bit 0, and a write of 0 to bit 0 leaves it set
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] active table, [2:1] table valid, [3] table ready, [4] solver busy, [5] shadow loaded, [31:16] frame count
+     - [0] active table, [1] table 0 valid, [2] table 1 valid, [3] table ready, [4] solver busy, [5] shadow loaded, [31:16] frame count
      - 0
-     - pixel-side state, through the snapshot
+     - pixel-side state, through the snapshot. The frame count counts the frames whose ``rd_eof`` beat was accepted since ``pix_rst_n``, modulo 65,536
    * - 0x008
      - ``STICKY``
      - RO
@@ -291,6 +291,8 @@ All registers are 32 bits wide at word addresses. Bits not listed read 0 and ign
 
 "cfg" marks a configuration register. Its value reaches the pixel side only through an update, and a write to it is refused while an update is busy.
 
+``STATUS``, ``STICKY`` and ``SOLVE_CYCLES`` are a snapshot of the pixel side, taken continuously (see the specification, Status). A change on the pixel side is returned by every read whose data phase ends 12 or more ``hclk`` cycles (240 ns) after the ``pix_clk`` edge that makes it. For ``ORDER_ERROR`` and ``READ_TOO_LONG`` that is the second edge after the one that samples the beat, and for the frame count the first. After ``hresetn`` the three registers read 0 until the first snapshot, and then the pixel side's state, which ``hresetn`` does not clear. A read whose data phase ends 8 or more ``hclk`` cycles after the first edge that samples ``hresetn`` high returns that snapshot. While ``pix_rst_n`` is low, and until the first snapshot after its release (a hold-off of 15 ``pix_clk`` cycles, then the lag above), they show the last snapshot taken before the reset.
+
 Transfers
 ---------
 
@@ -305,7 +307,7 @@ Every transfer completes in its data phase with OKAY and no wait state, except i
      - ERROR, not performed
    * - write to a cfg register or to ``UPDATE`` while ``UPDATE[0]`` reads busy because of an update
      - ERROR, not performed
-   * - write to a cfg register during an automatic reload after ``pix_rst_n``
+   * - write to a cfg register or to ``UPDATE`` during an automatic reload after ``pix_rst_n``
      - wait states until the handshake is idle, then performed with OKAY
    * - any transfer whose data phase falls within two ``hclk`` cycles after ``hresetn`` is released
      - wait states until that window ends, then performed with OKAY
