@@ -53,7 +53,7 @@ Beat n of a read (n counts beats from 0 at ``rd_sol``, not cycles) covers column
 Rows and row state
 ~~~~~~~~~~~~~~~~~~
 
-The row index r counts OV reads since ``rd_sof``: it is 0 for the first row of the frame and increments after the last beat of each OV read. Each read stores its length (its beat count) in the row state: an HG read sets the HG length and an LG read the LG length, and the end of the OV read clears both to 0. A read of one capture that comes again before the OV read overwrites the buffer and the length of that capture. A read that does not follow the expected order (HG, LG, OV) sets the sticky ``ORDER_ERROR`` bit and is still handled by these rules, so an OV read with no HG read before it is merged from OV alone. Beats past the 512th of a read are discarded and set ``READ_TOO_LONG``. A beat with capture code 3 is discarded and sets ``ORDER_ERROR``.
+The row index r counts OV reads since ``rd_sof``: it is 0 for the first row of the frame and increments after the last beat of each OV read. Each read stores its length (its beat count) in the row state: an HG read sets the HG length and an LG read the LG length, and the end of the OV read clears both to 0. A read of one capture that comes again before the OV read overwrites the buffer and the length of that capture. A read that does not follow the expected order (HG, LG, OV) sets the sticky ``ORDER_ERROR`` bit and is still handled by these rules, so an OV read with no HG read before it is merged from OV alone. A beat with capture code 3 is discarded with its markers, does not count as a beat of its read and sets ``ORDER_ERROR``. Beats past the 512th of a read (an input outside the protocol) are discarded with their markers and set ``READ_TOO_LONG``. An OV read whose ``rd_eol`` is so discarded does not end, so the rest of the frame is merged with the row index, zone row and Bayer parity of the row before. A beat sets ``ORDER_ERROR`` or ``READ_TOO_LONG`` only when it could be accepted, that is once a frame has started since ``pix_rst_n``, or when it carries ``rd_sof`` with the shadow loaded.
 
 ``rd_sof`` starts a new frame: the row index returns to 0 and the HG and LG lengths are cleared before the ``rd_sof`` beat's own read is stored. A frame must end with ``rd_eof`` before a configuration update can be taken (see Configuration transfer).
 
@@ -121,7 +121,7 @@ Row 0 of a frame uses ``w_raw(r)`` in place of both previous rows and row 1 uses
 
 Fallback and blend::
 
-   fallback = fail_hl || fail_lo || column >= HG length || column >= LG length
+   fallback = fail_hl || fail_lo || n >= HG length || n >= LG length
 
    if fallback:       out = s_ov
    else if w_f <= 128: out = (hg * (128 - w_f) + s_lg * w_f) >>> 7
@@ -130,7 +130,7 @@ Fallback and blend::
 
    px = clamp(out, 0, 1048575)
 
-Code 255 gives OV alone exactly, and code 128 LG alone. A pixel whose column was not written by this row's HG or LG read, or whose captures disagree (a pulsed LED seen by one capture only), takes the scaled OV capture alone. Its raw weight is stored as computed, except that a column not written by HG or LG stores 255.
+Here n is the beat's index in its read, as in Readout protocol. Code 255 gives OV alone exactly, and code 128 LG alone. A pixel whose column was not written by this row's HG or LG read, or whose captures disagree (a pulsed LED seen by one capture only), takes the scaled OV capture alone. Its raw weight is stored as computed, except that a column not written by HG or LG stores 255.
 
 Example. With ``G_LG`` = 4.0 (0x0400) and ``G_OV`` = 64.0 (0x4000), an LED pulse seen only in the OV exposure gives hg = 100, lg = 25 and ov = 125: s_lg = 100, s_ov = 8000. With the default thresholds ``thr_lo`` = 1024 + 12 = 1036, so ``fail_lo`` is set and the pixel comes out as 8000, whatever the weight.
 
@@ -150,11 +150,11 @@ The lanes scale with the gains of the zone of the beat. The active ratio table h
 
 and gives every lane its own copy of the two gains of its channel. The lanes load a row set at the first beat of every OV read and a zone set at every later zone change, each set holding one entry per column parity: the even lanes (0 and 2) take the entry at column parity ``BAYER_PHASE[0]`` and the odd lanes the other.
 
-A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then repeated.
+A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then repeated. A zone fetch that meets a row fetch waits until the row fetch has issued both its reads.
 
 Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more each always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
 
-Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (a row whose only read is one OV beat), they make one fetch, of the new row's entries. A clear and a second entry on the same edge leave the flag clear. No fetch is in flight at a table swap, because the swap needs the solve that follows ``rd_eof``, which takes thousands of cycles.
+Each set has a valid flag, set at the edge that writes its second entry and cleared by a row change, a table swap, a shadow capture and ``pix_rst_n``. A row change is a change of the row's zone row or parity, which the end of every OV read makes and a frame start makes unless the row state was already row 0's. It clears the flags at edge p + 4, once the row's own last OV beat has loaded the lanes, and a second entry written at edges p + 5 to p + 7 comes from a fetch started before the row change, so it leaves the row set's flag clear. The fetch of the new row writes its second entry at p + 8 or later. A table swap at a frame start clears the flags at edge s + 2, with s the edge that samples the ``rd_sof`` beat, and a shadow capture at the edge after the shadow loads. A zone fetch also clears the zone set's flag, at the edge that loads the lanes for the zone that starts it. The repeat fetch at the row start leaves the flag set, because at the tightest spacing it writes the set at the very edge at which the lanes load it, with the same entries. When the row start and a row change ask for a fetch in the same cycle (at an ``rd_sof`` beat that moves the row state, or in a row whose only read is one OV beat), they make one fetch, of the new row's entries. A clear and a second entry on the same edge leave the flag clear. No fetch is in flight at a table swap, because the swap needs the solve that follows ``rd_eof``, which takes thousands of cycles.
 
 A lane load from a set whose flag is clear sets ``STICKY[5]`` (``GAINS_LATE``), whichever source feeds the gains, and that zone is merged with the entries that the set holds at that moment. A set holds gains formed when each entry is written, from the table or from the nominal registers as they were then. The merge itself does not change. The zone fetch has 16 beats or more to finish, so in practice the flag is set by the row set alone. A frame with the bit set may have zones merged with other gains, and software can discard it. Because the row gain registers have no reset, the first row after ``pix_rst_n`` must keep the rule, or its first zone merges with unknown gains.
 
@@ -179,12 +179,14 @@ and adds ``lg * ov`` and ``ov * ov``. The band uses the nominal registers, not t
 
 Example. A zone's background has ov = 200 and lg = 800, and a lamp covers 100 fitted pixels with ov = 3000 while lg reads 800. With ``NOMINAL_RATIO`` = 4.0, e_ov = 3000 * 1024 and ``|256 * 800 - e_ov|`` is far outside the band, so the lamp's pixels are left out and the zone fits 4.0.
 
-Sums are kept in two 512 x 64 banks, ``u_fb_lg`` for the LG-to-HG fit and ``u_fb_ov`` for the OV-to-LG fit, at address ``{zone, channel, sum}`` (9 bits) where sum 0 is the product sum and sum 1 the square sum. Within an OV read the fitter adds into register accumulators for the current zone segment (a run of beats of one read in one zone), and at the segment's end flushes them into the banks by read-modify-write. A flush keeps the banks busy for exactly 12 cycles, and every segment of a fitted frame is flushed, even one in which no pixel was selected. A segment whose last beat arrives fewer than 12 cycles after the last beat of the previous flushed segment is not fitted and sets ``SEGMENT_DROPPED``. With zones of at least 16 beats this only happens to a short remainder zone (for example a zone width of 68 on a 480-beat row leaves a 4-beat last zone) or a short read.
+Sums are kept in two 512 x 64 banks, ``u_fb_lg`` for the LG-to-HG fit and ``u_fb_ov`` for the OV-to-LG fit, at address ``{zone, channel, sum}`` (9 bits) where sum 0 is the product sum and sum 1 the square sum. Within an OV read the fitter adds into register accumulators for the current zone segment (a run of beats of one read in one zone), and at the segment's end flushes them into the banks by read-modify-write. A flush keeps the banks busy for exactly 12 cycles, and every segment of a fitted frame is flushed, even one in which no pixel was selected. A segment whose last beat arrives fewer than 12 cycles after the last beat of the previous flushed segment is not fitted and sets ``SEGMENT_DROPPED``. The bit is set only in a fitted frame. With zones of at least 16 beats this only happens to a short remainder zone (for example a zone width of 68 on a 480-beat row leaves a 4-beat last zone) or a short read.
 
 Frames fitted and not fitted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame is fitted when, at its ``rd_sof``, ``FIT_ENABLE`` is set, the solver is idle and the banks are clear. Otherwise it is merged but not fitted, and ``FRAME_NOT_FITTED`` is set if ``FIT_ENABLE`` is set. The banks are not clear after ``pix_rst_n`` (the fitter clears them in 512 cycles, whether ``FIT_ENABLE`` is set or not) or after a fitted frame that ended with no ``rd_eof`` (a new ``rd_sof`` came first, and the fitter clears them then). After the ``rd_eof`` of a fitted frame, once its last flush has finished, the solver runs.
+
+After ``pix_rst_n`` the banks are clear at the 514th edge after the first edge that samples it high, two edges for the synchronizer and one for each of the 512 words. The decision takes the banks' state three edges after the edge that samples the ``rd_sof`` beat. A frame whose ``rd_sof`` beat is sampled 511 or more ``pix_clk`` cycles after the first edge that samples ``pix_rst_n`` high therefore finds the banks clear, and one sampled earlier does not.
 
 Ratio solving
 -------------
@@ -201,30 +203,30 @@ The solver visits the 256 entries in address order. For each it reads the four s
 
 ``prev`` is the active table's entry if the active table is valid, and the nominal register otherwise. The limits are ``GAIN_MIN`` and ``GAIN_MAX`` for ``G_LG`` and ``RATIO_MIN`` and ``RATIO_MAX`` for ``R_OV``. A ratio that is kept is not clamped. Keeping each ratio on its own matters in a night zone, where the OV fit is below its floor while the LG-to-HG gain still fits and drifts.
 
-The entry ``{R_OV, G_LG}`` is written to the inactive table. The divider normalizes its operands and iterates over the 16 quotient bits and a guard bit, so the solve takes about 11,000 cycles, well within the 16 blanking rows of 1440 cycles (23,040) that the specification allows. The solve's length, counted from the ``rd_eof`` beat to the last table write, is kept in ``SOLVE_CYCLES``.
+The entry ``{R_OV, G_LG}`` is written to the inactive table, whose valid flag stays set while the solver rewrites it. The divider normalizes its operands and iterates over the 16 quotient bits and a guard bit, so the solve takes about 11,000 cycles, well within the 16 blanking rows of 1440 cycles (23,040) that the specification allows. The solve's length, counted from the ``rd_eof`` beat to the last table write, is kept in ``SOLVE_CYCLES``.
 
 When the solver finishes it marks the inactive table valid and sets the table-ready flag. The next ``rd_sof`` that finds the flag set swaps the tables and clears the flag. A frame that starts while the solver runs is merged on the old table and not fitted, and no solve follows it. A frame with no ``rd_eof`` starts no solve, so no table swaps without a new solve. Table reads of the merge have priority over the solver's reads of the active table. Both table valid flags are cleared by ``pix_rst_n``.
 
 Register interface
 ------------------
 
-``ahb_regs`` is an AHB-Lite slave on ``hclk``. Every access completes with no wait state and an OKAY response, with three exceptions described below: an ERROR takes the two cycles that AHB-Lite requires (``hreadyout`` low with ``hresp`` high, then both high), a transfer during the delayed configuration clear after ``hresetn`` waits, and a configuration write during an automatic reload waits. Read data are selected from the register flops in the data phase, using the registered address, so a read directly after a write to the same register returns the new value.
+``ahb_regs`` is an AHB-Lite slave on ``hclk``. Every access completes with no wait state and an OKAY response, with three exceptions described below: an ERROR takes the two cycles that AHB-Lite requires (``hreadyout`` low with ``hresp`` high, then both high), a transfer during the delayed configuration clear after ``hresetn`` waits, and a write to a configuration register or to ``UPDATE`` during an automatic reload waits. Read data are selected from the register flops in the data phase, using the registered address, so a read directly after a write to the same register returns the new value.
 
 Only word accesses (``hsize`` = 2) are supported, and any other size gets an ERROR. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored, both with OKAY.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration registers are written on ``hclk`` and used on ``pix_clk`` through shadow copies in ``cfg_sync``. Software writes the registers and then writes 1 to ``UPDATE[0]``. This raises ``req``, a level that crosses to the pixel side through a two-flop synchronizer. The pixel side captures every field into its shadow only between frames, that is after the last beat of a frame has left the pipeline and the solver is idle, or before the first frame after reset. It then raises ``ack``, and the usual four-phase handshake completes (``req`` falls, then ``ack`` falls). A frame and its solve therefore always run on one configuration. Writing 1 to ``UPDATE[1]`` together with ``UPDATE[0]`` also clears the sticky status bits when the shadow is captured.
+The configuration registers are written on ``hclk`` and used on ``pix_clk`` through shadow copies in ``cfg_sync``. Software writes the registers and then writes 1 to ``UPDATE[0]``. This raises ``req``, a level that crosses to the pixel side through a two-flop synchronizer. The pixel side captures every field into its shadow only between frames, that is after the last beat of a frame has left the pipeline and the solver is idle, or before the first frame after reset. It then raises ``ack``, and the usual four-phase handshake completes (``req`` falls, then ``ack`` falls). A frame and its solve therefore always run on one configuration. Writing 1 to ``UPDATE[1]`` together with ``UPDATE[0]`` also clears the sticky status bits when the shadow is captured. An update with ``UPDATE[1]`` that completes a reload clears the sticky bits, and ``RELOADED`` is then set.
 
-While ``req`` or ``ack`` is high, ``UPDATE[0]`` reads 1 (busy). A write to a configuration register or to ``UPDATE`` while busy gets an ERROR and is not performed. The decision is taken in the data phase, so it also covers a write directly after the ``UPDATE`` write. ``UPDATE[2]`` (dirty) is set by every accepted configuration write and cleared by a write to ``UPDATE[0]``.
+While ``req`` or ``ack`` is high, ``UPDATE[0]`` reads 1 (busy). A write to a configuration register or to ``UPDATE`` while busy because of an update gets an ERROR and is not performed. The decision is taken in the data phase, so it also covers a write directly after the ``UPDATE`` write. A write to ``UPDATE`` that meets an automatic reload waits as a configuration write does (see below). ``UPDATE[2]`` (dirty) is set by every accepted configuration write and cleared by writing 1 to ``UPDATE[0]``.
 
 After ``pix_rst_n`` the pixel side asks for a reload of its shadow on its own. The request waits while the dirty bit is set, so a half-written set is never loaded, and is granted when software writes ``UPDATE``. The pixel side merges nothing until the shadow is loaded. A configuration write that meets an automatic reload in progress is held with wait states until the handshake is idle and is then performed, so software that started no update never sees an ERROR. The reload takes about ten ``hclk`` cycles, because the pixel side has no frame in progress after reset. The sticky ``RELOADED`` bit records the reload.
 
 Status
 ~~~~~~
 
-Status returns to ``hclk`` through a snapshot handshake that runs continuously: the pixel side latches its status word when it sees a request, and the ``hclk`` side takes it when it sees the acknowledge. ``STATUS``, ``STICKY`` and ``SOLVE_CYCLES`` therefore lag the pixel side by at most about 12 ``hclk`` cycles.
+Status returns to ``hclk`` through a snapshot handshake that runs continuously. The pixel side latches its status word when it sees a request, and the ``hclk`` side copies it when it sees the acknowledge. In the worst case a change on the pixel side comes at the very edge of a latch and waits for the next one. At the rated clocks the copy of the missed latch follows it by at most 3 ``hclk`` cycles (two synchronizer flops and the copy, each on its own edge), the request's fall and rise again through both synchronizers take at most 4 more, and the next latch, its copy and the data phase of a read at most 5 more. ``STATUS``, ``STICKY`` and ``SOLVE_CYCLES`` therefore lag the pixel side by at most 12 ``hclk`` cycles, the bound that the interface document gives for a testbench.
 
 Resets
 ------
