@@ -184,7 +184,7 @@ Sums are kept in two 512 x 64 banks, ``u_fb_lg`` for the LG-to-HG fit and ``u_fb
 Frames fitted and not fitted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame is fitted when, at its ``rd_sof``, ``FIT_ENABLE`` is set, the solver is idle and the banks are clear. The solver counts as idle only if it has finished by the edge at which that ``rd_sof`` swaps the tables, so a frame is fitted only together with the swap of a table that is ready, and a solve that ends later leaves the frame unfitted and its table waiting for the next ``rd_sof``. Otherwise it is merged but not fitted, and ``FRAME_NOT_FITTED`` is set if ``FIT_ENABLE`` is set. The banks are not clear after ``pix_rst_n`` (the fitter clears them in 512 cycles, whether ``FIT_ENABLE`` is set or not) or after a fitted frame that ended with no ``rd_eof`` (a new ``rd_sof`` came first, and the fitter clears them then). After the ``rd_eof`` of a fitted frame, once its last flush has finished, the solver runs.
+A frame is fitted when, at its ``rd_sof``, ``FIT_ENABLE`` is set, the solver is idle and the banks are clear. The decision is taken two edges after the edge at which that ``rd_sof`` swaps the tables, and it also needs no table waiting for a swap. A solve that ends between the two edges therefore leaves the frame unfitted and its table waiting for the next ``rd_sof``, so at every ``rd_sof`` a frame that follows a solve is fitted only together with the swap. Otherwise it is merged but not fitted, and ``FRAME_NOT_FITTED`` is set if ``FIT_ENABLE`` is set. The banks are not clear after ``pix_rst_n`` (the fitter clears them in 512 cycles, whether ``FIT_ENABLE`` is set or not) or after a fitted frame that ended with no ``rd_eof`` (a new ``rd_sof`` came first, and the fitter clears them then). After the ``rd_eof`` of a fitted frame, once its last flush has finished, the solver runs.
 
 After ``pix_rst_n`` the banks are clear at the 514th edge after the first edge that samples it high, two edges for the synchronizer and one for each of the 512 words. The decision takes the banks' state three edges after the edge that samples the ``rd_sof`` beat. A frame whose ``rd_sof`` beat is sampled 511 or more ``pix_clk`` cycles after the first edge that samples ``pix_rst_n`` high therefore finds the banks clear, and one sampled earlier does not.
 

@@ -378,6 +378,7 @@ module hdr_merge
     .fit_hg_unsat      (fit_hg_unsat),
     .fit_lg_unsat      (fit_lg_unsat),
     .solver_busy       (solver_busy),
+    .table_ready       (table_ready),
     .bank_request      (bank_request),
     .bank_write        (bank_write),
     .bank_address      (bank_address),

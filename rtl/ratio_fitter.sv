@@ -35,6 +35,7 @@ module ratio_fitter
 
   // Solver access to the banks
   input  logic             solver_busy,
+  input  logic             table_ready,
   input  logic             bank_request,
   input  logic             bank_write,
   input  logic [8:0]       bank_address,
@@ -74,36 +75,31 @@ module ratio_fitter
   // A flush occupies the bank port for FLUSH_STEPS cycles: reads at counts 11 to 8, writes at 7 to 4
   localparam int FLUSH_STEPS = 12;
 
-  // Frame start, moved from edge 1 to edge 3 to line up with the beats. The solver's state is taken
-  // at edge 2 with it, the edge at which the solver swaps the tables, because a solve that ends
-  // between that edge and the decision below would give a fitted frame on the old table.
+  // Frame start, moved from edge 1 to edge 3 to line up with the beats
   logic frame_start_at2;
   logic frame_start_at3;
-  logic solver_busy_at2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start_at2 <= 1'b0;
       frame_start_at3 <= 1'b0;
-      solver_busy_at2 <= 1'b0;
     end else begin
       frame_start_at2 <= frame_start;
       frame_start_at3 <= frame_start_at2;
-      if (frame_start) begin
-        solver_busy_at2 <= solver_busy;
-      end
     end
   end
 
   // Frame decision, taken when the rd_sof beat is at edge 3. A fitted frame takes beats up to
   // its rd_eof beat, so beats that follow rd_eof before the next rd_sof are not fitted.
+  // The solver swaps the tables two edges earlier, so a solve that ends between the two edges
+  // leaves its table ready and unswapped, and that frame must not be fitted either.
   logic frame_fitted;
   logic banks_clear;
   logic fitted_new;
   logic fitted_now;
   logic take;
 
-  assign fitted_new = cfg.fit_enable && !solver_busy_at2 && banks_clear;
+  assign fitted_new = cfg.fit_enable && !solver_busy && !table_ready && banks_clear;
   assign fitted_now = frame_start_at3 ? fitted_new : frame_fitted;
   assign take       = beat_valid && fitted_now;
 
