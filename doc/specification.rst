@@ -150,7 +150,7 @@ The lanes scale with the gains of the zone of the beat. The active ratio table h
 
 and gives every lane its own copy of the two gains of its channel. The lanes load a row set at the first beat of every OV read and a zone set at every later zone change, each set holding one entry per column parity: the even lanes (0 and 2) take the entry at column parity ``BAYER_PHASE[0]`` and the odd lanes the other.
 
-A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then repeated. A zone fetch that meets a row fetch waits until the row fetch has issued both its reads.
+A row's first zone is fetched twice, when the row state moves on and again when the row's first beat arrives, because the tables swap only at a frame start. Later zones are fetched one zone ahead within the OV read, never across rows. A fetch reads its two entries on consecutive cycles, the even lanes' first, and writes them into its set 6 and 7 cycles after it starts. The row state moves on at the edge after the one that samples the last OV beat of a row, and the row fetch starts on that edge's cycle, so it writes the even lanes' entry at edge p + 7 and the odd lanes' at p + 8, where p is the edge that samples that last OV beat. The same holds from the ``rd_sof`` beat, with p the edge that samples it. A row fetch that meets the second read of another row fetch starts a cycle later, and a row fetch takes the place of the second read of a zone fetch, which is then dropped, because a zone fetch that meets a row change is stale. A zone fetch that meets a row fetch waits until the row fetch has issued both its reads.
 
 Readout must keep this rule: the first OV beat of a row comes at least 6 cycles after the last OV beat of the row before, or after the ``rd_sof`` beat. HG and LG reads of 3 beats or more each always give this, and readout that keeps the rule never merges a zone with other gains. The fetch itself needs 5 cycles, or 6 when the row before was sampled in two consecutive cycles, first beat to last, since that row's repeat fetch delays the next one. An OV beat sampled at edge t loads the lanes at edge t + 4 with what the fetch wrote by edge t + 3, so with the first OV beat at p + 4 the even lanes get the row's gains and the odd lanes keep the ones last fetched, and at p + 3 or earlier both keep the ones last fetched.
 
@@ -221,7 +221,7 @@ The configuration registers are written on ``hclk`` and used on ``pix_clk`` thro
 
 While ``req`` or ``ack`` is high, ``UPDATE[0]`` reads 1 (busy). A write to a configuration register or to ``UPDATE`` while busy because of an update gets an ERROR and is not performed. The decision is taken in the data phase, so it also covers a write directly after the ``UPDATE`` write. A write to ``UPDATE`` that meets an automatic reload waits as a configuration write does (see below). ``UPDATE[2]`` (dirty) is set by every accepted configuration write and cleared by writing 1 to ``UPDATE[0]``.
 
-After ``pix_rst_n`` the pixel side asks for a reload of its shadow on its own. The request waits while the dirty bit is set, so a half-written set is never loaded, and is granted when software writes ``UPDATE``. The pixel side merges nothing until the shadow is loaded. A configuration write that meets an automatic reload in progress is held with wait states until the handshake is idle and is then performed, so software that started no update never sees an ERROR. The reload takes about ten ``hclk`` cycles whatever readout does, because after reset the pixel side has no frame in progress and discards every beat until the shadow is loaded. The sticky ``RELOADED`` bit records the reload.
+After ``pix_rst_n`` the pixel side asks for a reload of its shadow on its own. The request waits while the dirty bit is set, so a half-written set is never loaded. It is granted at once when the bit is clear, and otherwise when software writes ``UPDATE``. The pixel side merges nothing until the shadow is loaded. A configuration write that meets an automatic reload in progress is held with wait states until the handshake is idle and is then performed, so software that started no update never sees an ERROR. The reload takes about ten ``hclk`` cycles whatever readout does, because after reset the pixel side has no frame in progress and discards every beat until the shadow is loaded. The sticky ``RELOADED`` bit records the reload.
 
 Status
 ~~~~~~
