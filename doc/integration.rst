@@ -15,7 +15,7 @@ Release 3.0 is a base-layer revision and a new integration, not a drop-in for re
 
 The die is 2684.16 x 1345.68 um (core 2664.00 x 1323.00 um, with the same 10.08 um and 11.34 um margins), where release 2.2's is 2694.24 x 1349.46 um. The origin stays at the south-west corner, so the north edge comes down by 3.78 um and the east edge moves 10.08 um west. The pins keep their names, edges, layers and order, but they move along their edges. In release 3.0's floorplan the readout bus spreads between the two line-buffer pairs over x 646.9 to 1132.8 um, the merged output between the weight buffers over x 995.6 to 1481.8 um, and the west pins below ``u_lb_hg.u_bank_1`` over y 51.3 to 889.9 um. The committed pin order file of release 3.0's first full pass will give every pin's place. Clock arrivals and port budgets are given anew for release 3.0, and until its figures replace them the table of arrivals under Clocks is release 2.2's, as are the other measured figures in these notes.
 
-Release 3.0's first full pass (run banks-4) gives these mean clock arrivals at the registers, in sign-off's figures, which a top level balances to in place of 2.2's. ``pix_clk`` arrives about 0.5 ns later than in 2.2, because its tree is one to two levels deeper.
+Release 3.0's layout (run banks-6) gives these mean clock arrivals at the registers, in sign-off's figures, which a top level balances to in place of 2.2's. ``pix_clk`` arrives about 0.34 ns later than in 2.2 at the aged slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +24,22 @@ Release 3.0's first full pass (run banks-4) gives these mean clock arrivals at t
      - ``pix_clk`` (ns)
      - ``hclk`` (ns)
    * - ``slow_1p08V_125C``
-     - 2.545
-     - 1.171
+     - 2.395
+     - 1.347
    * - ``slow_1p08V_125C_aged``
-     - 2.618
-     - 1.204
+     - 2.464
+     - 1.386
    * - ``typ_1p20V_25C``
-     - 1.596
-     - 0.762
+     - 1.505
+     - 0.866
    * - ``fast_1p32V_m40C``
-     - 1.052
-     - 0.524
+     - 0.996
+     - 0.594
    * - ``fast_1p32V_m40C_aged``
-     - 1.079
-     - 0.537
+     - 1.022
+     - 0.609
 
-Every switching input of release 3.0 drives a buffer (or a hold delay cell) within 20 um of its pin, so the views no longer read the AHB inputs' hold optimistic. ``make views_compare`` on the views of run banks-4 gives every port group at every corner within 1.0 ps of the block, and the AHB inputs' hold at most 0.2 ps pessimistic, so the 18 ps that 2.2's notes ask a top level to add on those inputs is not needed for 3.0.
+Every switching input of release 3.0 drives a buffer (or a hold delay cell) within 20 um of its pin. ``make views_compare`` on the views of run banks-6 finds every port group at every corner at most 1.1 ps optimistic (``rd_eol`` setup at ``slow_1p08V_125C``), and the AHB inputs up to 14.4 ps pessimistic (``hwdata[10]`` hold at ``slow_1p08V_125C``), so the 18 ps that 2.2's notes ask a top level to add on those inputs is not needed for 3.0.
 
 The drop-in check against releases 2.0 and 2.1 applies to release 2.2 only and stays at 2.2's commit (1930b57, tag v2.2). A metal-only fix of release 2.2 is made from that commit too, with 2.2's own fix stage.
 
@@ -155,7 +155,7 @@ The readout must follow the order HG, LG, OV within each row and mark frames wit
 Scan
 ----
 
-Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Releases 2.1 and 2.2 have 2.0's placement, and their chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The ten SRAMs are outside the chains and stay still during shift. The chain lengths in the table are those of release 2.0 (run signoff-2), which releases 2.1 and 2.2 keep. Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops. Release 3.0's first build has 6,251 flops in the chains, seven chains of 814 and one of 553 (run banks-1).
+Every flop of the logic is a scan flop in one of eight chains, stitched by location after placement, 6,247 in release 2.0. Releases 2.1 and 2.2 have 2.0's placement, and their chains are 2.0's, flop for flop. The ten flops of the late-gain flag, which release 1.2 made on spares outside the chains, are logic flops in 2.0 and are scanned like the rest. The 138 spare flops (``spare_*``) are outside the chains and are not scanned (see Spare cells below). Scan shift runs at 25 MHz (40 ns on both clocks) with ``scan_en`` and ``test_mode`` both high, and the functional mode holds both low. Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so the tester clocks each chain on its own clock and no chain needs a lockup latch. ``test_mode`` bypasses the ``pix_rst_n`` synchronizer with the port and the configuration clear's delay chain with ``hresetn``, so shifting those flops resets nothing, and it holds every SRAM clock gate shut. Every other clock gate opens on ``scan_en``. The ten SRAMs are outside the chains and stay still during shift. The chain lengths in the table are those of release 2.0 (run signoff-2), which releases 2.1 and 2.2 keep. Every chain is one or two flops longer than in release 1.x (812 and 813 on ``pix_clk``, 552 on ``hclk``), since the stitching starts again from the new placement and takes in the ten new flops. Release 3.0's layout has 6,252 flops in the chains, six chains of 814, one of 815 and one of 553 (run banks-6).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ Every flop of the logic is a scan flop in one of eight chains, stitched by locat
 Spare cells
 -----------
 
-The block holds 69 banks of spare cells for metal-only fixes, 1,932 cells in all, placed as the specification's section Spare cells plans them. Every bank has the same 28 cells (inverters, buffers, two-input gates, a mux, AOI and OAI, two reset flops, a clock gate, a clock buffer, two unconnected antenna diodes and seven ties), named ``spare_bNN_KIND_N``. Every register of the logic lies within 141 um of a bank's centre in the routed layout (140.9 um at worst). The map below gives each bank's place (the mean of its cells' places, from the core's origin), and the clock net that a fix in that bank would take for its spare flops: the nearest net with a free load below the clock root that has the most registers within 150 um, and the nearest on each ungated tree. A net marked "to split" is full, and a fix splits it with the bank's clock buffer. ``make spare_map`` rebuilds the table from the routed layout and lists every root for every bank in ``build/hdr_merge/spare_map/spare_leaves.rpt``.
+The block holds 70 banks of spare cells for metal-only fixes in release 3.0's layout (69 in release 2.2), 1,960 cells in all, placed as the specification's section Spare cells plans them. Every bank has the same 28 cells (inverters, buffers, two-input gates, a mux, AOI and OAI, two reset flops, a clock gate, a clock buffer, two unconnected antenna diodes and seven ties), named ``spare_bNN_KIND_N``. Every register of the logic lay within 150 um of a bank when the banks were placed (147.5 um at worst), and in the routed layout, after detailed placement and repair had moved registers, the worst is 164.2 um (run banks-6). The map below gives each bank's place (the mean of its cells' places, from the core's origin), and the clock net that a fix in that bank would take for its spare flops: the nearest net with a free load below the clock root that has the most registers within 150 um, and the nearest on each ungated tree. A net marked "to split" is full, and a fix splits it with the bank's clock buffer. ``make spare_map`` rebuilds the table from the routed layout and lists every root for every bank in ``build/hdr_merge/spare_map/spare_leaves.rpt``.
 
 .. include:: spare_map.rst
 

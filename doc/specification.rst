@@ -238,7 +238,7 @@ Resets
 Test mode and scan
 ------------------
 
-The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,247) is a scan flop in one of eight chains, and the 138 spare flops stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the registered copy of ``hresetn`` and its delay chain are bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
+The modes are functional (``scan_en`` = 0, ``test_mode`` = 0) and scan shift (``scan_en`` = 1, ``test_mode`` = 1). Every flop of the logic (6,252 in release 3.0's layout, run banks-6) is a scan flop in one of eight chains, and the 140 spare flops of its 70 banks stay outside them (see Spare cells). Chains 0 to 6 hold ``pix_clk`` flops and chain 7 ``hclk`` flops, so no chain crosses a domain. In ``test_mode`` the ``pix_rst_n`` synchronizer is bypassed by its port and the registered copy of ``hresetn`` and its delay chain are bypassed by ``hresetn``, so shifting their flops resets nothing. Root and register clock gates take ``scan_en`` on their test enable. The SRAM clock gates tie their test enable low and hold their functional enable off in ``test_mode``, so the macros stay still during shift. The SRAMs are not in the chains, their BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied high because every write is a whole word.
 
 Clock gating and idle power
 ---------------------------
