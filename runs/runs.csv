@@ -45,3 +45,5 @@ banks-2,2026-12-22,88723b6,first trial of 3.0 at global route with 2.2 rebuilt t
 banks-3,2026-12-22,3170d6a (DEF and GDS equal on 8280bab in a clean clone),second trial passed at global route (no overflow; setup +0.232 ns; hold +0.149 ns; 24.86 mW and 2.244 mW idle cells estimated) and went on as the first full pass: GDS; views; sign-off in full with its own output (every check passed but the record of 2.2 figures: power_mw 24.72 against 28.92); make power 24.95 mW and 2.263 mW idle,1,55582,69069,52.95,2684.16x1345.68,0.239,0.000,0.052,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
 banks-4,2026-12-22,658073d in a clean clone,first full pass with every input port buffer held: GDS; views; signoff run --record in full (SIGNOFF PASS; record of 3.0 written); make power 24.99 mW and 2.273 mW idle (idle target missed by 3 uW); views within 1.0 ps of the block,1,55582,69093,52.95,2684.16x1345.68,0.198,0.000,0.049,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
 power-5,2026-12-23,658073d rebuilt (DEF and GDS equal to banks-4's) with the bench of 6ddb367,make power on the banks-4 layout with idle over the whole blanking (solve included): idle 3.886 mW of cells and 19.4% of the 20.062 mW full load against 15% (not met); full load unchanged at 24.992 mW,1,55582,69093,52.95,2684.16x1345.68,,,,,not run,make power at typ_1p20V_25C; pix_clk 8.00 ns; no timing run
+banks-5,2026-12-23,6b9e757 with the bench of 40a233a,first full pass with the four RTL fixes (the fitter holding the solver's state in a register): GDS; views; make power 24.93 mW full load and 3.883 mW idle cells; sign-off stopped after 17 passing checks; CI equivalence of the stitched netlist undecided after 900 s,1,55640,68733,52.99,2684.16x1345.68,0.333,0.000,0.149,0,not run,flow: final timing at both aged corners; pix_clk 8.00 ns
+banks-6,2026-12-23,c74bcf1 (make signoff in clean clones of 822f7b0 and 87d177a; DEF and GDS equal),full pass with the four RTL fixes and the fit decision on the table-ready flag: GDS; views; signoff run --record in full (SIGNOFF PASS on 87d177a; the run on 822f7b0 failed only faults on two stale patches); own scripts pass; make power 24.98 mW and 3.889 mW idle cells (19.4% against 15%: not met),1,55414,68524,52.93,2684.16x1345.68,0.219,0.000,0.074,0,0 (DRC and LVS decks; 0 router markers),sign-off: 5 corners x 2 modes; extracted; propagated clocks; pix_clk 8.00 ns
