@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit c74bcf1, whose layout is run banks-6's, `make check` in a clean clone passed all nine steps in 357 s on 15 cores (not through `.ci/run`, which last passed on commit dff5e03, in 382 s with an empty `HOME`).
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 3deaa00, whose layout is run banks-6's, `.ci/run` in a clean clone with an empty `HOME` took 362 s on 15 cores, with all nine steps passing.
 
 The views are built from a checkout by
 
