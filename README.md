@@ -58,7 +58,7 @@ Open for 3.0:
 - `pix_clk`'s tree came out 3 to 8 levels deep on banks-6's placement, against 9 to 11 on banks-4's, and its mean arrival at the aged slow corner is 2.464 ns (banks-4 2.618, 2.2 2.128). The single-buffer chains at the top of banks-4's tree were not traced to their cause, and no hand-laid trunk was tried, so the depth still follows the placement.
 - The release run (`signoff run --release`) and a release record are not yet made.
 - The line-buffer banks saved 4.33 mW at full load, more than the kit's access energies promise (3.1 mW), and the difference was not analysed.
-- Weaknesses of the bench and RTL that a probe or reasoning found and that were left alone: the reference model clears neither the frame count nor the active-table index at `pix_rst_n`, and every check masks those bits; the `rd_sof` sweep around a solve's end cannot report which outcome the design took at each offset, only that the ports stay consistent, and the reload and `hresetn` checks each try one timing of the several that the fixes cover; a frame start that makes no row change can let a fetch of the old table still in flight mark the row set valid until the new fetch lands (edge s + 8 or s + 9), which only a first OV beat that breaks the readout rule could meet, and `GAINS_LATE` would then miss it.
+- Weaknesses of the bench and RTL that a probe or reasoning found and that were left alone: the reference model clears neither the frame count nor the active-table index at `pix_rst_n`, and every check masks those bits; the `rd_sof` sweep around a solve's end cannot report which outcome the design took at each offset, only that the ports stay consistent, and the reload and `hresetn` checks each try one timing of the several that the fixes cover; a frame start that makes no row change can let a fetch of the old table still in flight mark the row set valid until the new fetch lands (edge s + 8 or s + 9), which only a first OV beat that breaks the readout rule could meet, and `GAINS_LATE` would then miss it. The `ahb` run's register checks leave out writes to unmapped and read-only addresses during the automatic reload after `pix_rst_n` and with an `hsize` other than 2, do not compare `STICKY` before and after a write of ones to it, and can miss a stray write into `CONTROL`, `SMOOTH_SHIFT` or `BAYER_PHASE`, whose 2 or 3 writable bits can match the value that the check expects.
 
 Open from 2.2:
 
@@ -118,7 +118,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 3deaa00, whose layout is run banks-6's, `.ci/run` in a clean clone with an empty `HOME` took 362 s on 15 cores, with all nine steps passing.
+It runs the model's self-checks, the kit-grading test, sign-off's lock, design, bench, coverage and mutant checks, every bench run in the four-state simulator, the flow through the stitched placement, the floorplan check and the scan shift simulation on that placement, equivalence of the stitched netlist with the RTL, and the early sign-off on the stitched DEF, and ends with a count of passed and failed steps. On commit 9a81b08, whose layout is run banks-6's, `.ci/run` in a clean clone with an empty `HOME` took 385 s on 15 cores, with all nine steps passing.
 
 The views are built from a checkout by
 
